@@ -1,0 +1,749 @@
+========================
+niltava_me specification
+========================
+
+niltava_me is the motion search unit of the encoder's gradual decoding refresh (GDR) path. It takes one 16x16 luma CU at a time,
+searches it against a resident window of 128x64 samples of one reference picture, and returns the best translational MV and the best
+4-parameter affine control-point MVs, each with its cost. For a CU in the clean area the unit never uses a reference sample at or right
+of the first dirty column of its 4-row band. It replaces such a sample by the last clean column, as a decoder does at a subpicture
+boundary that is treated as a picture, and marks invalid any candidate that would still need a sample the window cannot give. A CU in the
+dirty area may reference any sample, so its command turns the clamp off. The encoder carries 16 units, one per 1080p60 session. Each unit
+runs one search at a time with C = 16 integer SAD columns (``SAD_COLUMNS`` in ``me_pkg``) and is built flat as one level.
+
+The ports, commands, results and registers are specified in the interface specification.
+
+Units
+=====
+
+The cell counts are the architecture's estimates at C = 16. They will be replaced by the count of the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 52 14
+
+   * - Unit
+     - Module
+     - Function
+     - Estimated cells
+   * - Command and map control
+     - ``me_cmd``
+     - Decodes commands, queues searches in order, passes map writes and swaps to the fetcher when the ordering rule allows
+     - 1,000
+   * - Sequencer
+     - ``me_seq``
+     - Runs the phases and the search pattern, decides candidate validity, orders refill against window reads
+     - 2,000
+   * - Reference fetcher
+     - ``me_fetch``
+     - Owns the window banks and the map macros, reads one clamped 32-sample row span a cycle, keeps the 16 band extents of the window
+     - 3,000
+   * - Source buffer
+     - ``me_src``
+     - Writes source beats into the source macro and copies a full slot into the 16x16 CU register array
+     - 2,500
+   * - Integer SAD array
+     - ``me_sad``
+     - C columns of 16 absolute differences and an adder tree each, one CU row a cycle
+     - 26,000
+   * - Interpolator
+     - ``me_interp``
+     - 8-tap predictions for the half and quarter steps, 6-tap predictions of affine 4x4 subblocks
+     - 8,000
+   * - Affine unit
+     - ``me_affine``
+     - Subblock MVs and footprint verdict, prediction cost, gradients, 48-bit normal equations, Q16.16 solve and update
+     - 9,000
+   * - Cost and result
+     - ``me_cost``
+     - MV bits, cost, best-candidate compare and the result beats
+     - 1,500
+   * - Register port and crossings
+     - ``me_regs``, ``me_cfg_core``
+     - Register port on ``reg_clk``, configuration transfer and status snapshot across the clock domains
+     - 800
+   * - Total
+     -
+     -
+     - 53,800
+
+SRAMs, clock gates and synchronizers are placed behind wrappers (``me_sram_256x64``, ``me_sram_128x64``, ``me_clock_gate``,
+``me_sync``, ``me_reset_sync``), and every valid/ready port has a two-entry skid buffer (``me_skid``). The SAD array sets the size, and C
+moves it most. The requirements accept C from 12 to 20 once trial synthesis gives the area, but only 12, 16 and 17 can be built (see
+`Group spans and the choice of C`_).
+
+Cycle budget
+============
+
+A search starts in the first cycle in which both of its command beats, all of its refill beats and all 32 of its source beats have been
+accepted, and the previous search's last result beat has been accepted at the result port. Its length ``cu_cycles`` counts from that
+cycle to the cycle of its own last result beat, both included, and must not exceed 8,192/C + 1,500 cycles. The phases run in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 14
+
+   * - Phase
+     - Work and derivation
+     - Cycles at C = 16
+   * - Start
+     - 32 source words are copied into the CU register array (copy done at most 38 cycles after it is asked for). The band-extent load
+       runs beside it and reads at most four map words, because 16 consecutive bands touch at most four 5-band words.
+     - at most 40
+   * - Integer
+     - 16 raster rows times ceil(32/C) groups times 16 CU rows gives 256 ceil(32/C) span reads, one a cycle, and 12 more cycles drain
+       the read, clamp, adder and compare pipeline.
+     - exactly 524
+   * - Fractional
+     - 8 half and 8 quarter candidates read 23 reference rows each, which is 368 reads. The other 32 cycles cover the pipeline and the
+       two compare steps.
+     - at most 400
+   * - Affine
+     - Up to 3 evaluations of at most 170 cycles and 2 solves with update of at most 140 cycles, 790 in all. Most of an evaluation is
+       the 8-cycle verdict and 16 subblocks of at most 9 reference rows (144 reads), which leaves 18 cycles for the pipeline.
+     - at most 800
+   * - Result
+     - Last compare and the two result beats.
+     - at most 10
+
+At C = 16 a search therefore takes at most 1,774 cycles against the bound of 2,012, a margin of 238 cycles (12%). The integer phase
+is the only part that depends on C. An RTL assertion holds it to its exact length, so that a pattern change cannot hide in the margin.
+
+Refill is not part of a search. Its beats for the next search are taken only after the current search's last window read, which comes
+near the end of the affine phase, so the spacing of results is about one search plus the refill. A sliding window needs 64 beats (one
+16-column stripe) and a new window at the start of a CU row needs 512. With a fetch engine that delivers a beat every cycle, a CU row of
+120 CUs averages at most about (119 x (1,774 + 64) + (1,774 + 512)) / 120 = 1,842 cycles per CU. 1080p60 at 1.125 GHz allows
+1,125 MHz / (60 x 120 x 68 CUs), about 2,298 cycles, because 1080 rows are coded as 68 CU rows.
+
+Group spans and the choice of C
+-------------------------------
+
+One span read gives four window words, 32 samples from a word boundary. A group of n adjacent candidates starting at raster offset o
+is read from the span that starts at the word holding column L + o, and needs samples (o mod 8) to (o mod 8) + n + 14 of it, because each
+candidate covers 16 columns. The group fits one read only if::
+
+    (o mod 8) + n + 14 < 32
+
+With groups of C candidates (the last one shorter), this holds for every group only at C = 12, 16 and 17. At C = 13, 14 and 15 the
+second group starts at o = C and needs samples up to 32, 34 and 36, which would be a fifth word in the same bank as the first. From
+C = 18 the first group fails in the same way. The table gives the integer phase and the search length from the phase budgets above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C
+     - Groups
+     - Integer cycles
+     - Search cycles
+     - Bound 8,192/C + 1,500
+     - Margin
+     - Worst group (o, n, last sample)
+     - One span per group
+   * - 12
+     - 3
+     - 780
+     - 2,030
+     - 2,182
+     - 152
+     - 12, 12, 30
+     - yes
+   * - 13
+     - 3
+     - 780
+     - 2,030
+     - 2,130
+     - 100
+     - 13, 13, 32
+     - no
+   * - 14
+     - 3
+     - 780
+     - 2,030
+     - 2,085
+     - 55
+     - 14, 14, 34
+     - no
+   * - 15
+     - 3
+     - 780
+     - 2,030
+     - 2,046
+     - 16
+     - 15, 15, 36
+     - no
+   * - 16
+     - 2
+     - 524
+     - 1,774
+     - 2,012
+     - 238
+     - 16, 16, 30
+     - yes
+   * - 17
+     - 2
+     - 524
+     - 1,774
+     - 1,981
+     - 207
+     - 0, 17, 31
+     - yes
+
+The bound is rounded down to whole cycles. If the first synthesis asks for a C other than 16, it must be 12 or 17. A count that wants
+more columns than 17 corrects the planned size instead.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Instances
+     - Macro
+     - Contents
+   * - ``u_win_bank[0..3]``
+     - ``fakeram_256x64``
+     - The window, 64 rows of 16 words of 8 samples. Word column w of window row r is in bank w & 3 at address 4 r + (w >> 2).
+   * - ``u_map[0..1]``
+     - ``fakeram_256x64``
+     - The boundary map, ping-ponged per picture. Address 56 ref_idx + word holds bands 5 word to 5 word + 4 of one reference picture,
+       entry k at bits [12k+11:12k], bits [63:60] zero. 56 words cover 280 bands, which is 1,120 rows.
+   * - ``u_src_buf``
+     - ``fakeram7_128x64``
+     - Two source slots at addresses 0 to 31 and 32 to 63. Addresses 64 to 127 are unused.
+
+Every macro has one port. Address, enables and write data are sampled at the rising clock edge, a write replaces the word, and read data
+is registered in a flop beside the macro in the next cycle, so a read reaches a register output two cycles after its address. The kit's
+``fakeram_256x64`` model ORs writes and ``fakeram7_128x64`` ships none, so our simulations use our own models of both. The macro views
+are typical-only, so every figure that rests on them is an estimate.
+
+Window
+------
+
+Window sample (x, y) sits in window row r = y - Y0, word column w = (x >>> 3) & 15, byte x & 7 (bits [8k+7:8k] hold column
+8 (x >>> 3) + k). The 16 words of a window row are 16 consecutive absolute words, so any four consecutive words lie in four different
+banks and a span read takes all four banks in one cycle. Words keep their slot as the window slides, which is why a slide only replaces the
+words that leave.
+
+Refill mapping
+--------------
+
+The window is replaced in stripes of two word columns. Stripe s holds word columns 2s and 2s + 1, so its words go to banks 2s & 3 and
+(2s + 1) & 3 at address 4 r + (s >> 1). The refill beats of a search carry every stripe whose mask bit is set, in ascending s, with 64
+beats of rows 0 to 63 each (see the interface specification for the beat format). The host fills the window so that word column w holds
+the absolute word k with k & 15 = w. The unit never checks the contents.
+
+For example, when the window slides right by 16 columns from X0 = 512 to X0 = 528, it holds absolute words 66 to 81 instead of 64 to 79.
+Words 80 and 81 are new and land in word columns 0 and 1, so the search carries mask 0x01 and 64 refill beats. The next slide brings words
+82 and 83 with mask 0x02. A change of Y0 moves every row, so the first CU of a CU row needs mask 0xFF and 512 beats.
+
+Map
+---
+
+A map entry F is the first dirty column of one 4-row band of one reference picture. F = 0 means the band has no clean column, and F at
+or above the picture width means the whole band is clean. The band of absolute row y is b(y) = 0 for y < 0 and min(y >> 2, 279)
+otherwise. Rows above the picture therefore use band 0's extent, and the host writes the entries of the bands below the picture up to
+band 279. At search start the fetcher reads the 16 extents b(Y0 + 4k), k = 0 to 15, of the active map into its extent cache, and
+``me_affine`` takes its own copy of them. MAP_WRITE fills the other macro, and MAP_SWAP exchanges the two. The active index is a core
+register that resets to 0. Map contents are not reset.
+
+Source buffer
+-------------
+
+CUs fill the two slots alternately, starting at slot 0 after a core reset. Beat n of a CU (n = 0 to 31) holds row n >> 1, columns
+8 (n & 1) to 8 (n & 1) + 7. A slot is freed when its copy into the CU register array ends, and beats are written only into a free slot,
+so a write never meets the slot being read.
+
+Reference access and validity
+=============================
+
+Samples are 8-bit unsigned. MVs are in 1/16 sample, two's complement, and ``>>>`` is an arithmetic (floor) shift. The window covers
+columns X0 to X0 + 127 and rows Y0 to Y0 + 63, with X0 = 8 win_x and Y0 = 4 win_y from the command. Both may be negative.
+
+With the clamp on, the sample used for reference position (x, y) is window(min(x, F(y) - 1), y), where F(y) is the active map's
+extent of band b(y) for the search's ref_idx. With the clamp off it is window(x, y).
+
+A candidate's footprint is the set of reference rows, and per row the columns xl to xr, that its filter reads with a non-zero tap. The
+candidate is invalid if any footprint row lies outside Y0 to Y0 + 63, or if any used column lies outside X0 to X0 + 127, or if the clamp is
+on and a footprint row has F = 0. A used column is min(x, F - 1) with the clamp and x without it. Because min() is monotonic, the check
+per row is min(xl, F - 1) >= X0 and min(xr, F - 1) <= X0 + 127 with the clamp, and xl >= X0 and xr <= X0 + 127 without it. The same rule
+serves integer, fractional and affine candidates. Without it a candidate near the window edge would be scored on wrapped samples of
+the other side of the window.
+
+Validity is a bit of its own ahead of the cost in every compare, never a saturated cost. An invalid candidate never wins.
+
+The fetcher clamps a whole span at once. Samples of the span at or right of F take the value of column F - 1. A span that lies wholly at
+or right of F reads the word that holds column F - 1 instead of its own, and every sample takes that column's value.
+
+Example. Take X0 = 512, Y0 = 256, the clamp on, and a band with F = 600 (clean columns up to 599).
+
+- An integer candidate at column 590 reads 590 to 605 in that band. Columns 600 to 605 take the value of column 599. The used columns
+  run from 590 to 599, inside 512 to 639, so the candidate is valid.
+- The span read of words 73 to 76 (columns 584 to 615) has columns 600 to 615 replaced by column 599. A span starting at column 608 is
+  wholly right of F, so the fetcher reads word 74 (columns 592 to 599) instead and spreads column 599.
+- If the band had F = 500, column F - 1 = 499 would lie left of the window, so every candidate that touches the band is invalid. The same
+  holds for F = 0.
+- With the clamp off, a candidate at column 630 reads columns 630 to 645 and is invalid, because 645 is outside the window.
+
+Integer search
+==============
+
+The raster is 32 candidates wide and 16 high around the start position x_start = cu_x + (start_mv_x >>> 4),
+y_start = cu_y + (start_mv_y >>> 4). Its left edge is rounded down to a word boundary and its top edge is not rounded::
+
+    L = 8 * floor((x_start - 12) / 8)
+    T = y_start - 8
+
+Candidate (c, r), c = 0 to 31 and r = 0 to 15, sits at (L + c, T + r). Its index is 32 r + c and its MV is
+(16 (L + c - cu_x), 16 (T + r - cu_y)). Its footprint is rows T + r to T + r + 15 and columns L + c to L + c + 15, and its SAD is the sum
+over i, j = 0 to 15 of \|src[i][j] - ref(L + c + j, T + r + i)\| with the clamp above.
+
+Example. A CU at cu_x = 64 with start_mv_x = 48 (3 samples) has x_start = 67 and L = 8 floor(55/8) = 48. The candidates cover columns 48
+to 79, which is 19 columns left and 12 right of x_start. At C = 16 group 0 reads the span at word 6 (columns 48 to 79) and group 1 the span
+at word 8 (columns 64 to 95). For x_start = 5 the floor matters: (5 - 12) / 8 = -0.875 gives L = -8.
+
+The hardware walks raster row r, then group g = 0 to ceil(32/C) - 1 (candidates gC to min(gC + C, 32) - 1), then CU row i = 0 to 15, one
+cycle each. In each cycle it reads the span that starts at word (L + 8 floor(gC/8)) >>> 3 of window row T + r + i.
+
+MV bits, cost and compare
+=========================
+
+The bits of one MV difference d (in 1/16 sample) are 1 for d = 0 and 2 floor(log2 \|d\|) + 3 otherwise, so d = 1 gives 3, d = -5
+gives 7 and d = 16 gives 11. Differences are formed at 19 bits, which cannot overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Candidate
+     - mv_bits
+   * - Translational
+     - bits(mv_x - mvp_x) + bits(mv_y - mvp_y)
+   * - Affine
+     - bits(cp0_x - mvp_x) + bits(cp0_y - mvp_y) + bits(cp1_x - cp0_x) + bits(cp1_y - cp0_y)
+
+The cost is min(SAD + ((lambda x mv_bits) >> 4), 2^20 - 1). Note that the saturation cannot act with these widths. A 19-bit difference
+gives at most 37 bits, a SAD is at most 256 x 255 = 65,280, and lambda is at most 65,535, so an affine cost stays at or below
+65,280 + (65,535 x 148) >> 4 = 671,478 and a translational one at or below 368,379. A test of a saturated cost therefore cannot be built,
+so the compare order has to be tested with a high-cost valid candidate against an invalid one of lower index and lower cost.
+
+Candidates compare by validity first (valid wins), then by lower cost, then by lower index. The affine search breaks ties by the earlier
+evaluation instead.
+
+Fractional search
+=================
+
+The fractional steps run only when the configuration's frac_enable is 1 and a valid integer best exists. The eight neighbours are taken in
+the order k = 0 to 7 of (dx, dy) = (-1,-1), (0,-1), (1,-1), (-1,0), (1,0), (-1,1), (0,1), (1,1).
+
+- Half step: candidate k has MV best_int_mv + 8 (dx, dy) and index 512 + k. The best of the integer best and these eight is best_half.
+- Quarter step: candidate k has MV best_half_mv + 4 (dx, dy) and index 520 + k. The best of best_half and these eight is the
+  translational result.
+
+Because every half index is above every integer index and every quarter index above both, a tie always keeps the earlier step's winner.
+
+The prediction follows ITU-T H.266, "Versatile video coding", 8.5.6.3.2 (luma sample interpolation filtering process) for 8-bit video
+(shift1 = 0, shift2 = 6, shift3 = 6), followed by the default weighted sample prediction of 8.5.6.6.2 (shift 6, offset 32). For a
+candidate with MV (mx, my), xi = cu_x + (mx >>> 4), fx = mx & 15, and yi, fy likewise. For i, j = 0 to 15::
+
+    h[k] = sum over t = 0..7 of fL[fx][t] * ref(xi + j + t - 3, yi + i + k - 3),   k = 0..7
+    v    = (sum over k = 0..7 of fL[fy][k] * h[k]) >>> 6
+    pred = clip(0, 255, (v + 32) >>> 6)
+
+This one formula gives the standard's result for every fx and fy, 0 included, because fL[0] is a single tap of 64. The search uses
+phases 0, 4, 8 and 12 of the 8-tap table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - fL taps t = 0 to 7
+   * - 0
+     - 0, 0, 0, 64, 0, 0, 0, 0
+   * - 4
+     - -1, 4, -10, 58, 17, -5, 1, 0
+   * - 8
+     - -1, 4, -11, 40, 40, -11, 4, -1
+   * - 12
+     - 0, 1, -5, 17, 58, -10, 4, -1
+
+The footprint is columns xi - 3 to xi + 19 if fx is not 0, else xi to xi + 15, and rows yi - 3 to yi + 19 if fy is not 0, else yi to
+yi + 15. SAD and cost are formed as for integer candidates. Every candidate reads 23 reference rows whatever its fy, so the timing does
+not depend on the data. Its 23 columns always fit one span, because (xi - 3) mod 8 + 22 is at most 29.
+
+Affine search
+=============
+
+The affine search starts from the command's control points v0 = (cp0_x, cp0_y) at the CU's top-left corner and v1 = (cp1_x, cp1_y) at
+its top-right corner (16, 0), and runs at most limit = min(affine_limit, affine_cap) evaluations. With limit = 0 it does not run. One
+evaluation of a set (v0, v1) goes as follows.
+
+Subblock MVs
+------------
+
+The 4-parameter model of H.266 8.5.5.9 (subblock motion vectors from affine control-point motion vectors) with W = 16 gives,
+for subblock (sx, sy) with sx, sy = 0 to 3, index n = 4 sy + sx and centre (xc, yc) = (4 sx + 2, 4 sy + 2)::
+
+    dHorX = (v1x - v0x) << 3      dVerX = (v1y - v0y) << 3
+    dHorY = -dVerX                dVerY = dHorX
+    mx = (v0x << 7) + dHorX * xc + dHorY * yc
+    my = (v0y << 7) + dVerX * xc + dVerY * yc
+
+Each of mx and my is rounded as in 8.5.2.14 (rounding process for motion vectors) with rightShift 7, m = (m + 64 - (m >= 0 ? 1 : 0))
+>>> 7, and clipped to -2^17 to 2^17 - 1. Halves go toward zero, so 192 gives 1 and -192 gives -1.
+
+Example. v0 = (0, 0) and v1 = (16, 0) describe a zoom in which the top-right corner moves one sample right. dHorX = dVerY = 128,
+so subblock 0 gets mx = my = (256 + 63) >>> 7 = 2 and subblock 15 gets (1,792 + 63) >>> 7 = 14 in both components.
+
+Subblock prediction and verdict
+-------------------------------
+
+Subblock n is predicted from xi = cu_x + 4 sx + (mx >>> 4), fx = mx & 15, and yi, fy likewise, with the formula of the fractional
+search on a 4x4 block and the 6-tap affine table of H.266 8.5.6.3.2 in place of fL. Taps 0 and 7 are zero in every phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - fA taps t = 1 to 6
+     - Phase
+     - fA taps t = 1 to 6
+   * - 0
+     - 0, 0, 64, 0, 0, 0
+     - 8
+     - 3, -11, 40, 40, -11, 3
+   * - 1
+     - 1, -3, 63, 4, -2, 1
+     - 9
+     - 3, -10, 34, 45, -11, 3
+   * - 2
+     - 1, -5, 62, 8, -3, 1
+     - 10
+     - 3, -10, 31, 47, -9, 2
+   * - 3
+     - 2, -8, 60, 13, -4, 1
+     - 11
+     - 2, -8, 26, 52, -11, 3
+   * - 4
+     - 3, -10, 58, 17, -5, 1
+     - 12
+     - 1, -5, 17, 58, -10, 3
+   * - 5
+     - 3, -11, 52, 26, -8, 2
+     - 13
+     - 1, -4, 13, 60, -8, 2
+   * - 6
+     - 2, -9, 47, 31, -10, 3
+     - 14
+     - 1, -3, 8, 62, -5, 1
+   * - 7
+     - 3, -11, 45, 34, -10, 3
+     - 15
+     - 1, -2, 4, 63, -3, 1
+
+A subblock footprint is columns xi - 2 to xi + 6 if fx is not 0, else xi to xi + 3, and rows yi - 2 to yi + 6 if fy is not 0, else yi to
+yi + 3. The set is valid only if all 16 footprints pass the validity rule of `Reference access and validity`_, which is the fetcher's own
+rule, so a footprint that crosses the clean boundary is fine as long as the clamp can serve it. One failing subblock makes the set
+invalid. An invalid set is not predicted and ends the loop with end reason 1.
+
+The verdict for all 16 subblocks must be ready at most 8 cycles after the set's control points are registered in ``me_affine``. For the
+first set that is the start of the affine phase, and for a later set the end of its update. ``me_affine`` derives four subblocks a cycle
+and checks them against its own copy of the 16 band extents, so it does not compete with the fetcher for the extent cache. An RTL
+assertion in ``me_affine`` checks the 8 cycles.
+
+Cost and best set
+-----------------
+
+A valid set is predicted subblock by subblock into a 16x16 block P. Its SAD against the source and the affine mv_bits give its cost. The
+unit keeps the valid set with the lowest cost, and a tie keeps the earlier evaluation. For example, costs of 900, 850 and 870 in three
+evaluations report the second set with best evaluation 2.
+
+If this was evaluation number limit, the loop ends with end reason 0. Otherwise the normal equations are built and solved.
+
+Normal equations
+----------------
+
+With x = j and y = i, for every sample of the CU::
+
+    e(i,j)  = src[i][j] - P[i][j]
+    gx(i,j) = P[i][min(j+1,15)] - P[i][max(j-1,0)]
+    gy(i,j) = P[min(i+1,15)][j] - P[max(i-1,0)][j]
+    phi     = (gx, gy, gx*x + gy*y, gy*x - gx*y)
+
+A[k][l] is the sum of phi_k phi_l and B[k] the sum of phi_k e over the 256 samples, in 48-bit signed accumulators. A is symmetric, so
+10 distinct sums are kept. No sum can exceed 256 x (2 x 255 x 15)^2, about 1.5 x 10^10, which is under 2^34, so the
+accumulators cannot overflow.
+
+Solve
+-----
+
+All arithmetic is integer and exact unless a saturation is named. The functions used are::
+
+    rnd_shift(v, s) = sign(v) * ((|v| + 2^(s-1)) >> s)   for s > 0, and v for s = 0
+    div_q16(a, b)   = sign(a) * sign(b) * floor((2 |a| 2^16 + |b|) / (2 |b|)), saturated to -2^31 .. 2^31 - 1
+    sat(v, n)       = v saturated to n-bit signed
+
+div_q16 is a x 2^16 / b rounded half away from zero, so div_q16(1, 3) = 21,845 and div_q16(1, 2^17) = 1 while div_q16(-1, 2^17) = -1.
+The matrix is first normalised to 24 bits, then reduced by Gaussian elimination without pivot search, and solved by back substitution::
+
+    m = max of |A[k][l]| and |B[k]|
+    s = max(0, bitlen(m) - 24)               bitlen(0) = 0
+    M[k][l] = rnd_shift(A[k][l], s)          M[k][4] = rnd_shift(B[k], s)
+
+    for p = 0..3:
+        if M[p][p] <= 0: stop with end reason 2
+        for r = p+1..3:
+            f = div_q16(M[r][p], M[p][p])
+            for c = p+1..4:
+                M[r][c] = sat(M[r][c] - rnd_shift(f * M[p][c], 16), 40)
+
+    for p = 3..0:
+        t    = M[p][4] - sum over c = p+1..3 of rnd_shift(M[p][c] * q[c], 16)
+        q[p] = div_q16(sat(t, 40), M[p][p])
+
+q is Q16.16 in 32-bit signed. The sum for t is formed exactly and then saturated to 40 bits. A zero or negative pivot leaves the loop
+without an update, and the result is the best valid set found so far. A flat block gives all-zero gradients and stops at p = 0. Vertical
+stripes give gy = 0 everywhere, so row and column 1 of A are zero and the loop stops at p = 1.
+
+Update
+------
+
+::
+
+    dv0x = rnd_shift(q0, 11)               dv0y = rnd_shift(q1, 11)
+    dv1x = rnd_shift(q0 + 16 q2, 11)       dv1y = rnd_shift(q1 + 16 q3, 11)
+    v0 = clip18(v0 + dv0)                  v1 = clip18(v1 + dv1)
+
+The sums q0 + 16 q2 and q1 + 16 q3 are formed exactly. The shift follows from the model. The error is about
+(gx/2)(p0 + p2 x - p3 y) + (gy/2)(p1 + p3 x + p2 y), so the displacement p is 2q samples, and a control point moves by 32 q in 1/16
+sample (p0 + 16 p2 at v1). With q in Q16.16 that is a right shift by 11. The next evaluation then starts from the new set.
+
+Affine result
+-------------
+
+The result reports the best set (if any) with its cost, the number of evaluations done, the end reason and which evaluation was best.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - End reason
+     - Meaning
+   * - 0
+     - The limit was reached
+   * - 1
+     - A set failed the verdict
+   * - 2
+     - A zero or negative pivot stopped the solve
+   * - 3
+     - Not run, because limit = 0
+
+An evaluation is counted once its verdict is formed, so a set that fails the verdict is counted. Best evaluation is 1 to 3, or 0 when no
+set was valid.
+
+Configuration and resets
+========================
+
+Configuration
+-------------
+
+CONTROL holds enable, frac_enable and affine_cap in the ``reg_clk`` domain. The core keeps an active copy of these 4 bits, which it uses,
+and a staging register, which the crossing loads. It moves the staging register into the active copy only in a cycle in which no search
+is in progress, and every search that starts later uses the new value. enable = 0 holds cmd_ready at 0 but lets accepted commands run.
+frac_enable = 0 skips the fractional steps, so the integer best is the translational result. affine_cap limits the evaluations.
+
+The 4 bits cross from ``reg_clk`` to ``clk`` with a four-phase handshake:
+
+1. The register side writes a holding register, then raises req. The holding register has no reset and changes only while req and
+   the synchronised ack are both 0.
+2. The core synchronises req in two flops. When it sees req at 1 while its own ack is 0, it loads the held bus into the staging register
+   and raises ack.
+3. The register side sees ack through its synchronizer and drops req.
+4. The core sees req at 0 and drops ack.
+
+The register side starts a transfer after every CONTROL write and whenever the core asks for one with its ``cfg_needed`` level. If a
+transfer is already running, the next one starts after it, with the CONTROL value of that moment, so values written in between may never
+reach the core. Note that the core must load on the level of req with ack at 0 rather than on an edge it remembers across its reset. A
+request that is still up when a core reset ends is then served, and is not left waiting for an edge that already passed.
+
+The status snapshot uses the same handshake in the other direction. A STATUS read raises sreq, the core copies its status into a holding
+register and raises sack, and the register side answers the read from that register and drops sreq. After a reg reset the register side
+must see sack at 0 before it raises sreq again, to avoid answering from the previous request's snapshot.
+
+Resets
+------
+
+Each reset pin enters its domain through a two-flop synchronizer whose flops have no reset. ASAP7 scan flops have no asynchronous
+reset, so both the assertion and the release are synchronous, and the synchronised reset stays asserted for at least two cycles after
+the pin rises. While a domain is in reset, none of its ports accepts a transfer.
+
+A core reset alone (``rst_n``) flushes the command skid buffers and queue, abandons the search in progress and any result beat not yet
+sent, empties both source slots, sets the active map to 0, forgets the window and clears the configuration. The map and window macros
+keep their contents, but the host must rewrite the map and send a full refill (mask 0xFF) before the next search. After the reset the
+core raises cfg_needed, the register side sends the current CONTROL value, and cmd_ready stays 0 until that transfer has completed. The
+register side keeps running. While it sees the core in reset through its own synchronizer of the core reset, STATUS reads answer at
+once with the core's bits at 0.
+
+A reg reset alone (``reg_rst_n``) sets CONTROL back to its reset value and drops any register request in progress without an
+acknowledge. The core keeps running with its configuration. The register side's ack synchronizer resets to 1, so it waits for the core's
+ack to read 0 before it writes the holding register again. A transfer cut by the reset is therefore either completed by the core with the
+value that was already held, or never seen by it, and the core never loads a changing bus. After the reset the register side sends the
+reset CONTROL value, which the core applies between searches. The argument relies on ``clk`` being much faster than ``reg_clk``. The
+core follows req within three cycles (under 3 ns), while the register side cannot change the holding register until at least four
+``reg_clk`` cycles (16 ns) after req fell.
+
+With both resets at once, each side does what it does alone, and the core ends with the reset CONTROL value.
+
+Floorplan
+=========
+
+Size
+----
+
+The outline is a rectangle 1.6 times as wide as tall, sized for 53% utilisation, that is, standard cells (with scan flops) plus macros
+over the core area. The first synthesis will replace the cell area below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area
+   * - Six ``fakeram_256x64`` at 16.72 x 42.0 um
+     - 4,213.4 um2
+   * - One ``fakeram7_128x64`` at 16.72 x 21.6 um
+     - 361.2 um2
+   * - 53,800 cells at a mean of 0.12 um2
+     - 6,456 um2
+   * - Cells and macros
+     - 11,031 um2
+   * - Core at 53%
+     - 20,812 um2, about 182.5 x 114.0 um
+
+The mean cell area comes from the library. ASAP7 rows are 0.27 um high, a scan flop (``SDFHx1``) takes 0.36 um2, a full adder 0.20 um2
+and a two-input NAND 0.06 um2, and about one cell in five is a flop. The macros take 22% of the core.
+
+Macros
+------
+
+The kit's macros have every signal pin on their west edge (M4) in R0, and supply stripes on M4 across their full width. We place the
+six 256x64 macros along the north edge in three back-to-back pairs, one of each pair mirrored (MY), so that every pin edge faces an open
+channel into the core. The outer pin edge of the corner pair keeps a channel along the west edge. The map pair sits at the northwest
+corner, and the four window banks stand east of it under the refill pins. Six macros take 100.3 um of the 182.5 um width, which
+leaves about 80 um for the channels and the east end of the row. The macro row is 42.0 um deep, a little over a third of the height.
+
+The fetcher's read registers and clamp stage sit directly under the window banks, and the SAD columns spread beneath them across the same
+width. Each column gets the one registered span and the CU register array beside it. Every window sample fans out to all C columns, so
+the span is registered once near the banks and copied per group of columns. The interpolator and the affine unit sit south and east of
+the array, and the cost compare and the result registers at the east edge. The source buffer macro sits on the west edge below the map
+macros, next to the source pins, with its pins facing the core. The command decoder and the sequencer are on the west side, and the
+register port with its synchronizers is at the southwest corner.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge
+   * - Window refill
+     - ``refill_*``
+     - 130
+     - North, above the window banks
+   * - Commands
+     - ``cmd_*``
+     - 130
+     - West, upper half
+   * - Source samples
+     - ``src_*``
+     - 66
+     - West, middle
+   * - Results
+     - ``res_*``
+     - 130
+     - East
+   * - Register port, clocks and resets
+     - ``reg_*``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``
+     - 75
+     - Southwest corner, west edge bottom and south edge left
+   * - Scan
+     - ``scan_*``
+     - 33
+     - South, west half
+
+The west edge carries the most, 196 functional pins on 114 um, about 0.58 um a pin. The refill pins need about 0.6 um a pin over the
+window banks. Signals route on M1 to M7.
+
+Clocking and scan
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode func
+     - Mode shift
+   * - ``clk``
+     - ``clk``
+     - 889 ps (1.125 GHz)
+     - 10 ns
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 10 ns, asynchronous to ``clk``
+
+Timing is closed at SS (0.63 V, 100 C) with 5% OCV for setup, and hold is checked at FF as well. The uncertainty is 27 ps for setup and
+8 ps for hold. In mode shift, scan_en is 1 and both clocks run at 100 MHz from the tester. Clock gates are used throughout, and every gate
+takes scan_en on its test-enable pin.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner, where the encoder's clock spine ends. The centre of the register mass is about 148 um of
+Manhattan distance from there (91 + 57 um), and the northeast corner about 297 um. The core clock must reach every sink with at most
+350 ps of insertion delay and at most 80 ps of skew at every corner, to balance with the other fifteen units. We budget about 60 ps for
+the run from the pin to the centre and about 260 ps for the tree below it at SS, 320 ps in all, which leaves 30 ps.
+
+The sign-off tool's notes on ASAP7 give about 300 ps of tree in LVT and 260 ps in SLVT for a 52,000-cell block with clock wires on M5, so
+our budget needs the faster cells where LVT runs long. Clock buffers and clock gates are therefore LVT or SLVT (about 1% of cells), and
+clock wires are estimated on M5 instead of the platform's default resistance. The tree builder balances gated and free branches together
+with a skew bound. A hand-built trunk is used only if all its gated nets are listed and the free branches are padded, because a trunk
+over unlisted gated nets left 84 ps of skew in those notes. The SRAM clock pins hang on the register tree, not on a separate macro tree
+that would clock them early. Registers on port paths sit near the mean clock arrival, because sign-off checks the port registers
+against it. The insertion and skew are measured by our own script at SS, TT and FF after the first clock tree, and again on the
+recovered database.
+
+Scan
+----
+
+Full scan runs in 16 chains, stitched by location after the first global placement. A chain holds flops of one clock only, so the
+``reg_clk`` flops form their own chain, and no chain ends on a synchronizer's first stage. The ``clk`` chains are balanced to within one
+flop, and the ``reg_clk`` chain is no longer than they are. At the estimated 10,000 ``clk`` flops, the 15 ``clk`` chains hold about
+670 each.
+
+Power grid and IR drop
+======================
+
+The supplies are ``VDD`` and ``VSS``. The grid uses M1 and M2 rails and M5, M6 and M7 straps, with M7 as the block's top supply layer.
+It reaches every macro's supply pins through a grid over the macros that lands on their M4 stripes. The static IR drop must stay at or
+below 2% on each rail. That figure is the block's own share, because the encoder grid's drop adds to it at the top. The check is fed at
+the points where the encoder grid lands on our M7 straps, not at every strap, and each 256x64 macro is charged 3 mW and the 128x64 one
+2 mW, 20 mW for the seven. Those macro figures are estimates.
+
+Vt mix and leakage recovery
+===========================
+
+Closure starts with RVT and LVT cells and allows SLVT only where a path needs it. At every stage SLVT is at most 35% of cells and RVT at
+least 30%. Leakage recovery is an ECO on the closed, routed database. It moves cells toward RVT (SLVT to LVT or RVT, LVT to RVT) in
+order of slack, and leaves clock-tree cells and port registers alone. Placement, wires, pins and outline stay frozen. Every timing target
+must still hold afterwards, and the ECO has its own sign-off configuration with the same limits. The hand-off carries the final Vt census.
+
+Hierarchy
+=========
+
+niltava_me is built flat, as one level. At about 50,000 cells and seven macros it fits one flat ASAP7 run and one sign-off run, and a
+partition would only add views, budgets and flat-timing work. Sign-off times the flat layout directly, so the project has no flat-timing
+script.
