@@ -45,6 +45,47 @@ package me_pkg;
     logic signed [MV_BITS-1:0] cp1_y;
   } search_t;
 
+  // Search engine
+  localparam int POS_BITS = 16;
+  localparam int INT_CYCLES = 256 * SAD_GROUPS + 12;
+  localparam int START_BUDGET = 40;
+  localparam int FRAC_BUDGET = 400;
+  localparam int RESULT_BUDGET = 10;
+  localparam logic [9:0] HALF_INDEX = 10'd512;
+  localparam logic [9:0] QUARTER_INDEX = 10'd520;
+
+  // Sideband that travels with a window read through the fetcher and the interpolator
+  typedef struct packed {
+    logic affine;
+    logic reverse;
+    logic [3:0] fx;
+    logic [3:0] fy;
+    logic out;
+    logic first;
+    logic last;
+    logic [3:0] row;
+    logic [3:0] sb;
+    logic [1:0] sb_row;
+    logic [SAD_COLUMNS-1:0] ok;
+  } span_tag_t;
+
+  // Fractional neighbour k as (dx, dy) in -1..1, in the order of the specification
+  function automatic logic signed [1:0] neighbour_dx(input logic [2:0] k);
+    case (k)
+      3'd0, 3'd3, 3'd5: return -2'sd1;
+      3'd1, 3'd6: return 2'sd0;
+      default: return 2'sd1;
+    endcase
+  endfunction
+
+  function automatic logic signed [1:0] neighbour_dy(input logic [2:0] k);
+    case (k)
+      3'd0, 3'd1, 3'd2: return -2'sd1;
+      3'd3, 3'd4: return 2'sd0;
+      default: return 2'sd1;
+    endcase
+  endfunction
+
   // Bits of one MV difference: 1 for zero, else 2 floor(log2 |d|) + 3
   function automatic logic [5:0] mvd_bits(input logic signed [MV_BITS:0] d);
     logic [MV_BITS:0] magnitude;

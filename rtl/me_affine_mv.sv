@@ -1,0 +1,240 @@
+// Subblock MVs and clean-area verdict of one affine control-point set. We derive the MVs of one
+// subblock row (four subblocks) a cycle, turn them into sample positions and check each footprint
+// against the window and our own copy of the band extents, which we keep as two flags per band.
+// The verdict is out eight cycles after start, and the positions stay registered for the interpolator.
+module me_affine_mv (
+  input  logic                clk,
+  input  logic                rst,
+
+  // Search constants, captured at load
+  input  logic                load,
+  input  logic [191:0]        band_f,
+  input  logic signed [13:0]  win_x0,
+  input  logic signed [13:0]  win_y0,
+  input  logic [11:0]         cu_x,
+  input  logic [11:0]         cu_y,
+  input  logic                clamp,
+
+  // Control points, valid in the start cycle
+  input  logic                start,
+  input  logic signed [17:0]  v0_x,
+  input  logic signed [17:0]  v0_y,
+  input  logic signed [17:0]  v1_x,
+  input  logic signed [17:0]  v1_y,
+
+  output logic                verdict_done,
+  output logic                verdict_ok,
+  output logic [223:0]        sb_xi,
+  output logic [223:0]        sb_yi,
+  output logic [63:0]         sb_fx,
+  output logic [63:0]         sb_fy
+);
+
+  // Round half toward zero by 2^7 and clip to 18 bits. The argument is the MV sum divided by 16,
+  // whose low four bits are always zero.
+  function automatic logic signed [17:0] round_clip(input logic signed [24:0] sum);
+    logic               increment;
+    logic signed [21:0] rounded;
+    increment = sum[2] & (sum[24] | sum[1] | sum[0]);
+    rounded = 22'(sum >>> 3) + 22'(increment);
+    if (rounded > 22'sd131071) begin
+      return 18'sd131071;
+    end
+    if (rounded < -22'sd131072) begin
+      return -18'sd131072;
+    end
+    return rounded[17:0];
+  endfunction
+
+  // Band flags and per-CU offsets
+  logic [15:0]        band_dead;
+  logic [15:0]        band_wide;
+  logic [12:0]        col_base [4];
+  logic [12:0]        row_base [4];
+  logic signed [15:0] col_rel [4];
+  logic signed [15:0] row_rel [4];
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      for (int k = 0; k < 16; k++) begin
+        logic signed [14:0] extent;
+        extent = $signed({3'b000, band_f[12*k +: 12]});
+        band_dead[k] <= clamp & ((extent == 15'sd0) | (extent <= 15'(win_x0)));
+        band_wide[k] <= !clamp | (extent >= 15'(win_x0) + 15'sd129);
+      end
+      for (int s = 0; s < 4; s++) begin
+        col_base[s] <= 13'(cu_x) + 13'(4 * s);
+        row_base[s] <= 13'(cu_y) + 13'(4 * s);
+        col_rel[s] <= $signed({4'b0000, cu_x}) + 16'sd4 * 16'(s) - 16'(win_x0);
+        row_rel[s] <= $signed({4'b0000, cu_y}) + 16'sd4 * 16'(s) - 16'(win_y0);
+      end
+    end
+  end
+
+  // Row sequence
+  logic [2:0] row_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_count <= 3'd4;
+    end else if (start) begin
+      row_count <= 3'd0;
+    end else if (row_count != 3'd4) begin
+      row_count <= row_count + 3'd1;
+    end
+  end
+
+  // Set constants: MV sums of subblock (0, 0) divided by 16, and the steps between subblocks
+  logic signed [18:0] diff_x;
+  logic signed [18:0] diff_y;
+  logic signed [24:0] base_x;
+  logic signed [24:0] base_y;
+  logic signed [24:0] step_x;
+  logic signed [24:0] step_y;
+  logic signed [24:0] step3_x;
+  logic signed [24:0] step3_y;
+
+  assign diff_x = 19'(v1_x) - 19'(v0_x);
+  assign diff_y = 19'(v1_y) - 19'(v0_y);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      base_x <= (25'(v0_x) <<< 3) + 25'(diff_x) - 25'(diff_y);
+      base_y <= (25'(v0_y) <<< 3) + 25'(diff_y) + 25'(diff_x);
+      step_x <= 25'(diff_x) <<< 1;
+      step_y <= 25'(diff_y) <<< 1;
+      step3_x <= 25'(diff_x) * 25'sd6;
+      step3_y <= 25'(diff_y) * 25'sd6;
+    end else if (row_count < 3'd3) begin
+      base_x <= base_x - step_y;
+      base_y <= base_y + step_x;
+    end
+  end
+
+  // Stage 1: MV sums of one subblock row
+  logic               sum_valid;
+  logic [1:0]         sum_row;
+  logic signed [24:0] sum_x [4];
+  logic signed [24:0] sum_y [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= row_count < 3'd4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_row <= row_count[1:0];
+    sum_x[0] <= base_x;
+    sum_y[0] <= base_y;
+    sum_x[1] <= base_x + step_x;
+    sum_y[1] <= base_y + step_y;
+    sum_x[2] <= base_x + (step_x <<< 1);
+    sum_y[2] <= base_y + (step_y <<< 1);
+    sum_x[3] <= base_x + step3_x;
+    sum_y[3] <= base_y + step3_y;
+  end
+
+  // Stage 2: rounded MVs, positions and positions relative to the window
+  logic               pos_valid;
+  logic [1:0]         pos_row;
+  logic signed [15:0] rel_x [4];
+  logic signed [15:0] rel_y [4];
+  logic [3:0]         frac_x;
+  logic [3:0]         frac_y;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pos_valid <= 1'b0;
+    end else begin
+      pos_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pos_row <= sum_row;
+    for (int s = 0; s < 4; s++) begin
+      logic signed [17:0] mv_x;
+      logic signed [17:0] mv_y;
+      logic signed [15:0] whole_x;
+      logic signed [15:0] whole_y;
+      mv_x = round_clip(sum_x[s]);
+      mv_y = round_clip(sum_y[s]);
+      whole_x = 16'(mv_x >>> 4);
+      whole_y = 16'(mv_y >>> 4);
+      rel_x[s] <= col_rel[s] + whole_x;
+      rel_y[s] <= row_rel[sum_row] + whole_y;
+      frac_x[s] <= mv_x[3:0] != 4'd0;
+      frac_y[s] <= mv_y[3:0] != 4'd0;
+      if (sum_valid) begin
+        sb_xi[14*{sum_row, 2'(s)} +: 14] <= 14'($signed({3'b000, col_base[s]}) + whole_x);
+        sb_yi[14*{sum_row, 2'(s)} +: 14] <= 14'($signed({3'b000, row_base[sum_row]}) + whole_y);
+        sb_fx[4*{sum_row, 2'(s)} +: 4] <= mv_x[3:0];
+        sb_fy[4*{sum_row, 2'(s)} +: 4] <= mv_y[3:0];
+      end
+    end
+  end
+
+  // Stage 3: window tests and the band range of each footprint
+  logic       test_valid;
+  logic [1:0] test_row;
+  logic [3:0] left_ok;
+  logic [3:0] right_over;
+  logic [3:0] rows_ok;
+  logic [3:0] band_top [4];
+  logic [3:0] band_bottom [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      test_valid <= 1'b0;
+    end else begin
+      test_valid <= pos_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    test_row <= pos_row;
+    for (int s = 0; s < 4; s++) begin
+      left_ok[s] <= rel_x[s] >= (frac_x[s] ? 16'sd2 : 16'sd0);
+      right_over[s] <= rel_x[s] > (frac_x[s] ? 16'sd121 : 16'sd124);
+      rows_ok[s] <= (rel_y[s] >= (frac_y[s] ? 16'sd2 : 16'sd0)) & (rel_y[s] <= (frac_y[s] ? 16'sd57 : 16'sd60));
+      band_top[s] <= 4'((rel_y[s][5:0] - (frac_y[s] ? 6'd2 : 6'd0)) >> 2);
+      band_bottom[s] <= 4'((rel_y[s][5:0] + (frac_y[s] ? 6'd6 : 6'd3)) >> 2);
+    end
+  end
+
+  // Stage 4: band flags over each footprint, collected over the four rows
+  logic [3:0] subblock_bad;
+  logic       row_bad;
+  logic       set_bad;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [15:0] in_range;
+      for (int k = 0; k < 16; k++) begin
+        in_range[k] = (4'(k) >= band_top[s]) & (4'(k) <= band_bottom[s]);
+      end
+      subblock_bad[s] = !left_ok[s] | !rows_ok[s] | (|(in_range & band_dead)) | (right_over[s] & (|(in_range & band_wide)));
+    end
+    row_bad = |subblock_bad;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_bad <= 1'b0;
+      verdict_done <= 1'b0;
+      verdict_ok <= 1'b0;
+    end else begin
+      verdict_done <= test_valid & (test_row == 2'd3);
+      if (test_valid) begin
+        set_bad <= (test_row != 2'd0) & set_bad | row_bad;
+      end
+      if (test_valid & (test_row == 2'd3)) begin
+        verdict_ok <= !(set_bad | row_bad);
+      end
+    end
+  end
+
+endmodule

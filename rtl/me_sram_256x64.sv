@@ -1,0 +1,26 @@
+// 256x64 single-port SRAM with its read data registered beside the macro
+module me_sram_256x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] macro_rdata;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    rdata <= macro_rdata;
+  end
+
+endmodule

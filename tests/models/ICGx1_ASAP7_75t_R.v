@@ -1,0 +1,20 @@
+// Behavioural model of the kit's clock-gate cell for our own simulations
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latch;
+
+  // Transparent while CLK is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
