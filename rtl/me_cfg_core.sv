@@ -47,6 +47,7 @@ module me_cfg_core (
   logic [3:0] staging;
   logic       staging_valid;
   logic       cfg_apply;
+  logic [3:0] active;
 
   // cfg_ack resets to 0, so a request still held after a core reset is loaded again in the first cycle
   // after it. The holding register cannot change while that request is 1.
@@ -68,8 +69,6 @@ module me_cfg_core (
       cfg_ack <= cfg_req_sync;
       if (cfg_load) begin
         cfg_needed <= 1'b0;
-      end
-      if (cfg_load) begin
         staging_valid <= 1'b1;
       end else if (cfg_apply) begin
         staging_valid <= 1'b0;
@@ -80,17 +79,17 @@ module me_cfg_core (
   // Active configuration
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_enable <= 1'b0;
-      cfg_frac_enable <= 1'b0;
-      cfg_affine_cap <= 2'd0;
+      active <= '0;
       cfg_configured <= 1'b0;
     end else if (cfg_apply) begin
-      cfg_enable <= staging[0];
-      cfg_frac_enable <= staging[1];
-      cfg_affine_cap <= staging[3:2];
+      active <= staging;
       cfg_configured <= 1'b1;
     end
   end
+
+  assign cfg_enable = active[0];
+  assign cfg_frac_enable = active[1];
+  assign cfg_affine_cap = active[3:2];
 
   // Status snapshot
   logic stat_req_prev;
@@ -118,7 +117,7 @@ module me_cfg_core (
 
   // Checks
   apply_when_idle : assert property (@(posedge clk) disable iff (rst)
-    ~core_idle |=> ({cfg_enable, cfg_frac_enable, cfg_affine_cap} == $past({cfg_enable, cfg_frac_enable, cfg_affine_cap})));
+    ~core_idle & ~rst |=> $stable(active));
 
   snapshot_stable : assert property (@(posedge clk) disable iff (rst)
     stat_ack |=> (stat_hold === $past(stat_hold)));

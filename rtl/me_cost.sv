@@ -34,8 +34,6 @@ module me_cost
 
   // Running best
   output logic                      best_valid,
-  output logic [COST_BITS-1:0]      best_cost,
-  output logic [9:0]                best_index,
   output logic signed [MV_BITS-1:0] best_mv_x,
   output logic signed [MV_BITS-1:0] best_mv_y,
   output logic                      cost_idle,
@@ -60,27 +58,21 @@ module me_cost
 );
 
   localparam int C = SAD_COLUMNS;
-
-  function automatic logic [4:0] group_size(input logic [1:0] group);
-    if (32 - int'(group) * C < C) begin
-      return 5'(32 - int'(group) * C);
-    end
-    return 5'(C);
-  endfunction
+  localparam int SLOT_FIRST = 16 - C;
 
   // Integer term schedule. The terms of SAD group n must fill the shift register by cycle 16 n + 23 of
   // the phase, when the array finishes that group, and the term pipeline takes 7 cycles.
+  // A short last group (C = 12) still issues C terms, so that its columns meet their own terms at the
+  // bottom of the shift register. Terms past column 31 are never used, because those columns are not ok.
   logic       int_running;
   logic [3:0] slot_cycle;
   logic [1:0] slot_group;
   logic [3:0] slot_row;
-  logic [4:0] slot_size;
   logic       slot_issue;
   logic [4:0] slot_column;
 
-  assign slot_size = group_size(slot_group);
-  assign slot_issue = int_running & (slot_cycle >= 4'(16 - int'(slot_size)));
-  assign slot_column = 5'(int'(slot_group) * C) + 5'(slot_cycle - 4'(16 - int'(slot_size)));
+  assign slot_issue = int_running & (int'(slot_cycle) >= SLOT_FIRST);
+  assign slot_column = 5'(int'(slot_group) * C + int'(slot_cycle) - SLOT_FIRST);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -160,13 +152,17 @@ module me_cost
     end
   end
 
-  // Group costs. The sum stays below 2^20 (at most 65,280 + 319,480), so the saturation of the
-  // specification never acts and is left out.
+  // Group costs. The sum stays below 2^20 (at most 65,280 + 319,480), so the saturation never acts,
+  // but we keep it to match the specified cost.
   typedef struct packed {
     logic                 ok;
     logic [COST_BITS-1:0] cost;
     logic [3:0]           column;
   } entry_t;
+
+  function automatic logic [COST_BITS-1:0] saturate(input logic [COST_BITS:0] sum);
+    return sum[COST_BITS] ? COST_MAX : sum[COST_BITS-1:0];
+  endfunction
 
   function automatic entry_t pick(input entry_t low, input entry_t high);
     if (high.ok & (~low.ok | (high.cost < low.cost))) begin
@@ -214,11 +210,11 @@ module me_cost
       for (int k = 0; k < 16; k++) begin
         group_entry[k] <= '{ok: 1'b0, cost: '0, column: 4'(k)};
         if (k < C) begin
-          group_entry[k] <= '{ok: sad_ok[k], cost: {4'd0, sad[16*k +: 16]} + {1'b0, term_shift[k]}, column: 4'(k)};
+          group_entry[k] <= '{ok: sad_ok[k], cost: saturate({5'd0, sad[16*k +: 16]} + {2'b00, term_shift[k]}), column: 4'(k)};
         end
       end
       single_ok <= sad_ok[0];
-      single_cost <= {4'd0, sad[15:0]} + {1'b0, term_shift[C-1]};
+      single_cost <= saturate({5'd0, sad[15:0]} + {2'b00, term_shift[C-1]});
       single_index <= pending_index;
       single_mv_x <= pending_mv_x;
       single_mv_y <= pending_mv_y;
@@ -280,6 +276,8 @@ module me_cost
   logic signed [MV_BITS-1:0] in_mv_x;
   logic signed [MV_BITS-1:0] in_mv_y;
   logic                      in_better;
+  logic [COST_BITS-1:0]      best_cost;
+  logic [9:0]                best_index;
 
   always_comb begin
     in_valid = single_valid | winner_valid;

@@ -103,8 +103,10 @@ module me_fetch
       refill_row <= '0;
     end else if (refill_take) begin
       refill_row <= refill_row + 6'd1;
-      if (refill_row == 6'd63) begin
-        stripes_left[stripe] <= 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        if ((refill_row == 6'd63) & (stripe == 3'(s))) begin
+          stripes_left[s] <= 1'b0;
+        end
       end
     end
   end
@@ -117,7 +119,13 @@ module me_fetch
   logic [3:0]                   rd_word;
   logic [1:0]                   bank_word [4];
 
-  assign rd_f = band_f[EXTENT_BITS*rd_row[5:2] +: EXTENT_BITS];
+  logic [EXTENT_BITS-1:0] band_extent [WINDOW_BANDS];
+
+  for (genvar k = 0; k < WINDOW_BANDS; k++) begin : g_band_extent
+    assign band_extent[k] = band_f[EXTENT_BITS*k +: EXTENT_BITS];
+  end
+
+  assign rd_f = band_extent[rd_row[5:2]];
   assign rd_word = rd_x[6:3];
   assign rd_word_x = {rd_x[POS_BITS-1:3], 3'b000};
   assign rd_left = rd_clamp & ($signed({{(POS_BITS-EXTENT_BITS){1'b0}}, rd_f}) <= rd_word_x);
@@ -444,15 +452,33 @@ module me_fetch
     end
   end
 
+  logic ext_f_bad;
+  logic ext_f_free;
+
   assign ext_rdata = map_rdata[ext_active_d[2]];
-  assign ext_f = ext_rdata[EXTENT_BITS*ext_entry_d[2] +: EXTENT_BITS];
   assign ext_done = ext_read_d[2] & (ext_count_d[2] == 4'(WINDOW_BANDS - 1));
 
+  // Entries and bands are selected by compares. A variable part-select here could point past the
+  // vector (entry 5 to 7 of a map word), and tools disagree on what such a read or write gives.
+  always_comb begin
+    ext_f = ext_rdata[EXTENT_BITS-1:0];
+    for (int k = 1; k < 5; k++) begin
+      if (ext_entry_d[2] == 3'(k)) begin
+        ext_f = ext_rdata[EXTENT_BITS*k +: EXTENT_BITS];
+      end
+    end
+  end
+
+  assign ext_f_bad = ext_clamp_q & ((ext_f == '0) | ($signed({5'b00000, ext_f}) <= ext_x0_q));
+  assign ext_f_free = ext_clamp_q & ($signed({5'b00000, ext_f}) <= ext_free_limit);
+
   always_ff @(posedge clk) begin
-    if (ext_read_d[2]) begin
-      band_f[EXTENT_BITS*ext_count_d[2] +: EXTENT_BITS] <= ext_f;
-      band_bad[ext_count_d[2]] <= ext_clamp_q & ((ext_f == '0) | ($signed({5'b00000, ext_f}) <= ext_x0_q));
-      band_free[ext_count_d[2]] <= ext_clamp_q & ($signed({5'b00000, ext_f}) <= ext_free_limit);
+    for (int k = 0; k < WINDOW_BANDS; k++) begin
+      if (ext_read_d[2] & (ext_count_d[2] == 4'(k))) begin
+        band_f[EXTENT_BITS*k +: EXTENT_BITS] <= ext_f;
+        band_bad[k] <= ext_f_bad;
+        band_free[k] <= ext_f_free;
+      end
     end
   end
 

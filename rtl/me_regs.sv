@@ -33,9 +33,6 @@ module me_regs (
   localparam logic [7:0] VERSION = 8'h01;
   localparam logic [31:0] ID_VALUE = {16'h4D45, 8'(me_pkg::SAD_COLUMNS), VERSION};
 
-  // Cycles that a request line stays low before it may rise again
-  localparam logic [1:0] GUARD_CYCLES = 2'd3;
-
   // Receivers of the core's signals
   logic core_in_reset_sync;
   logic cfg_ack_sync;
@@ -75,7 +72,7 @@ module me_regs (
   logic        ack_q;
   logic [31:0] rdata_q;
 
-  assign access_take = reg_req & ~reg_ack & ~access_valid;
+  assign access_take = reg_req & ~ack_q & ~access_valid;
 
   always_ff @(posedge reg_clk) begin
     if (access_take) begin
@@ -88,16 +85,20 @@ module me_regs (
   // Decode
   logic control_write;
   logic status_read;
+  logic status_start;
   logic status_wait;
   logic status_abandon;
   logic status_done;
   logic answer_now;
+  logic answer;
 
   assign control_write = access_valid & ~status_wait & access_we & (access_addr == ADDR_CONTROL);
   assign status_read = access_valid & ~status_wait & ~access_we & (access_addr == ADDR_STATUS);
+  assign status_start = status_read & ~core_in_reset_sync;
   assign status_abandon = status_wait & core_in_reset_sync;
   assign status_done = status_wait & stat_req & stat_ack_sync & ~core_in_reset_sync;
-  assign answer_now = access_valid & ~status_wait & ~(status_read & ~core_in_reset_sync);
+  assign answer_now = access_valid & ~status_wait & ~status_start;
+  assign answer = answer_now | status_abandon | status_done;
 
   // CONTROL
   logic [3:0] control;
@@ -114,27 +115,29 @@ module me_regs (
   logic       cfg_ack_seen;
   logic       cfg_load;
   logic       cfg_want;
-  logic [1:0] cfg_guard;
+  logic       cfg_req_last;
   logic       cfg_idle;
   logic       cfg_start;
   logic       cfg_pending;
 
-  assign cfg_idle = ~cfg_req & ~cfg_load & ~cfg_ack_seen & (cfg_guard == 2'd0);
+  assign cfg_idle = ~cfg_req & ~cfg_req_last & ~cfg_load & ~cfg_ack_seen;
   assign cfg_start = cfg_idle & (cfg_want | cfg_needed_sync);
   assign cfg_pending = cfg_want | cfg_load | cfg_req;
 
   // The acknowledge seen by the transfer resets to 1, so that after a reg reset the holding register
-  // stays untouched until the core shows a real 0.
+  // stays untouched until the core shows a real 0. The holding register also waits a second cycle after
+  // cfg_req falls, because after a core reset cfg_ack can be 0 while the core still sees the old request.
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       cfg_ack_seen <= 1'b1;
       cfg_load <= 1'b0;
       cfg_req <= 1'b0;
       cfg_want <= 1'b1;
-      cfg_guard <= GUARD_CYCLES;
+      cfg_req_last <= 1'b0;
     end else begin
       cfg_ack_seen <= cfg_ack_sync;
       cfg_load <= cfg_start;
+      cfg_req_last <= cfg_req;
       if (cfg_load) begin
         cfg_req <= 1'b1;
       end else if (cfg_req & cfg_ack_seen) begin
@@ -144,11 +147,6 @@ module me_regs (
         cfg_want <= 1'b1;
       end else if (cfg_start) begin
         cfg_want <= 1'b0;
-      end
-      if (cfg_req & cfg_ack_seen) begin
-        cfg_guard <= GUARD_CYCLES;
-      end else if (cfg_guard != 2'd0) begin
-        cfg_guard <= cfg_guard - 2'd1;
       end
     end
   end
@@ -161,28 +159,20 @@ module me_regs (
   end
 
   // Status snapshot
-  logic [1:0] stat_guard;
-
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       status_wait <= 1'b0;
       stat_req <= 1'b0;
-      stat_guard <= GUARD_CYCLES;
     end else begin
-      if (status_read & ~core_in_reset_sync) begin
+      if (status_start) begin
         status_wait <= 1'b1;
       end else if (status_abandon | status_done) begin
         status_wait <= 1'b0;
       end
       if (status_abandon | status_done) begin
         stat_req <= 1'b0;
-      end else if (status_wait & ~stat_ack_sync & (stat_guard == 2'd0)) begin
+      end else if (status_wait & ~stat_ack_sync) begin
         stat_req <= 1'b1;
-      end
-      if (stat_req & (status_abandon | status_done)) begin
-        stat_guard <= GUARD_CYCLES;
-      end else if (stat_guard != 2'd0) begin
-        stat_guard <= stat_guard - 2'd1;
       end
     end
   end
@@ -215,11 +205,11 @@ module me_regs (
     end else begin
       if (access_take) begin
         access_valid <= 1'b1;
-      end else if (answer_now | status_abandon | status_done) begin
+      end else if (answer) begin
         access_valid <= 1'b0;
       end
-      ack_q <= answer_now | status_abandon | status_done;
-      if (answer_now | status_abandon | status_done) begin
+      ack_q <= answer;
+      if (answer) begin
         rdata_q <= read_value;
       end else begin
         rdata_q <= '0;

@@ -439,8 +439,6 @@ module niltava_me (
     .sad           (sad),
     .sad_ok        (sad_ok),
     .best_valid    (best_valid),
-    .best_cost     (),
-    .best_index    (),
     .best_mv_x     (best_mv_x),
     .best_mv_y     (best_mv_y),
     .cost_idle     (cost_idle),

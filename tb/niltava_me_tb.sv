@@ -497,8 +497,8 @@ module niltava_me_tb;
     logic reset_quiet;
     logic stall;
 
-    // A reset is in effect from three edges after the pin is sampled low until two edges after it is
-    // sampled high. The fourth sample allows one more stage of reset distribution on the assert side.
+    // We hold the ports to reset from the fourth edge after rst_n is first sampled low, one edge later
+    // than the two-flop synchronizer needs, until the second edge after it is sampled high.
     reset_in_effect = !rst_history[2] && !rst_history[3];
     reset_quiet = (rst_history == 4'hf) && rst_n;
     cycle <= cycle + 1;
