@@ -147,8 +147,8 @@ module me_affine_accum (
   assign tap_beat = 6'(shifts - 7'(LAG));
 
   // Stage valid flags and the last-row mark
-  logic [4:0] stage_valid;
-  logic [4:0] stage_last;
+  logic [6:0] stage_valid;
+  logic [6:0] stage_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -156,9 +156,9 @@ module me_affine_accum (
       stage_last <= '0;
       acc_done <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[3:0], tap_valid};
-      stage_last <= {stage_last[3:0], tap_valid & (tap_beat == 6'd63)};
-      acc_done <= stage_valid[4] & stage_last[4];
+      stage_valid <= {stage_valid[5:0], tap_valid};
+      stage_last <= {stage_last[5:0], tap_valid & (tap_beat == 6'd63)};
+      acc_done <= stage_valid[6] & stage_last[6];
     end
   end
 
@@ -197,25 +197,38 @@ module me_affine_accum (
     row_g <= {sy, r};
   end
 
-  // Stage M: per-lane products
-  logic [15:0]        square_x [4];
-  logic [15:0]        square_y [4];
-  logic signed [16:0] product_xy [4];
-  logic signed [16:0] error_x [4];
-  logic signed [16:0] error_y [4];
+  // Stages M1 and M2: per-lane products, split at bit 4 of the second factor
+  logic signed [12:0] low [5][4];
+  logic signed [13:0] high [5][4];
+  logic [1:0]         column_p;
+  logic [3:0]         row_p;
+  logic signed [16:0] product [5][4];
   logic [1:0]         column_m;
   logic [3:0]         row_m;
 
   always_ff @(posedge bank_clk) begin
     for (int c = 0; c < 4; c++) begin
-      square_x[c] <= 16'(17'(grad_x[c]) * 17'(grad_x[c]));
-      square_y[c] <= 16'(17'(grad_y[c]) * 17'(grad_y[c]));
-      product_xy[c] <= 17'(grad_x[c]) * 17'(grad_y[c]);
-      error_x[c] <= 17'(grad_x[c]) * 17'(error_g[c]);
-      error_y[c] <= 17'(grad_y[c]) * 17'(error_g[c]);
+      logic signed [8:0] first [5];
+      logic signed [8:0] second [5];
+      first = '{grad_x[c], grad_x[c], grad_y[c], grad_x[c], grad_y[c]};
+      second = '{grad_x[c], grad_y[c], grad_y[c], error_g[c], error_g[c]};
+      for (int b = 0; b < 5; b++) begin
+        low[b][c] <= 13'(first[b]) * $signed({9'd0, second[b][3:0]});
+        high[b][c] <= 14'(first[b]) * 14'($signed(second[b][8:4]));
+      end
     end
-    column_m <= column_g;
-    row_m <= row_g;
+    column_p <= column_g;
+    row_p <= row_g;
+  end
+
+  always_ff @(posedge bank_clk) begin
+    for (int b = 0; b < 5; b++) begin
+      for (int c = 0; c < 4; c++) begin
+        product[b][c] <= 17'(low[b][c]) + (17'(high[b][c]) <<< 4);
+      end
+    end
+    column_m <= column_p;
+    row_m <= row_p;
   end
 
   // Stage T: lane sums weighted by lane 1, c and c^2, for the bases gx^2, gx gy, gy^2, gx e and gy e
@@ -225,16 +238,17 @@ module me_affine_accum (
   logic signed [21:0] sum0 [BASES];
   logic signed [21:0] sum1 [BASES];
   logic signed [21:0] sum2 [3];
-  logic [1:0]         column_t;
-  logic [3:0]         row_t;
+  logic signed [5:0] weight_x;
+  logic signed [5:0] weight_y;
+  logic signed [9:0] weight_xx;
+  logic signed [9:0] weight_xy;
+  logic signed [9:0] weight_yy;
 
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      lane[0][c] = 22'($signed({1'b0, square_x[c]}));
-      lane[1][c] = 22'(product_xy[c]);
-      lane[2][c] = 22'($signed({1'b0, square_y[c]}));
-      lane[3][c] = 22'(error_x[c]);
-      lane[4][c] = 22'(error_y[c]);
+    for (int b = 0; b < BASES; b++) begin
+      for (int c = 0; c < 4; c++) begin
+        lane[b][c] = 22'(product[b][c]);
+      end
     end
   end
 
@@ -246,61 +260,81 @@ module me_affine_accum (
     for (int b = 0; b < 3; b++) begin
       sum2[b] <= lane[b][1] + (lane[b][2] <<< 2) + lane[b][3] * 22'sd9;
     end
-    column_t <= column_m;
-    row_t <= row_m;
+    weight_x <= $signed({2'b00, column_m, 2'b00});
+    weight_y <= $signed({2'b00, row_m});
+    weight_xx <= $signed(10'({column_m, 2'b00}) * 10'({column_m, 2'b00}));
+    weight_xy <= $signed(10'({column_m, 2'b00}) * 10'(row_m));
+    weight_yy <= $signed(10'(row_m) * 10'(row_m));
   end
 
-  // Stage W1: moments in x (x = 4 sx + c) and the first moment in y
-  logic signed [26:0] mom_x [BASES];
-  logic signed [26:0] mom_y [BASES];
-  logic signed [26:0] mom_xx [3];
-  logic signed [21:0] mom_0 [BASES];
-  logic [3:0]         row_w;
+  // Stage W1: the lane sums times the position weights
+  logic signed [21:0] pass0 [BASES];
+  logic signed [21:0] pass1 [BASES];
+  logic signed [21:0] pass2 [3];
+  logic signed [27:0] by_x [BASES];
+  logic signed [27:0] by_y [BASES];
+  logic signed [27:0] by_xx [3];
+  logic signed [27:0] by_xy [3];
+  logic signed [27:0] by_yy [3];
+  logic signed [27:0] first_by_x [3];
+  logic signed [27:0] first_by_y [3];
 
   always_ff @(posedge bank_clk) begin
-    logic signed [5:0] x0;
-    logic signed [8:0] x0_square;
-    logic signed [5:0] y;
-    x0 = $signed({2'b00, column_t, 2'b00});
-    x0_square = 9'(x0) * 9'(x0);
-    y = $signed({2'b00, row_t});
     for (int b = 0; b < BASES; b++) begin
-      mom_0[b] <= sum0[b];
-      mom_x[b] <= 27'(sum0[b]) * 27'(x0) + 27'(sum1[b]);
-      mom_y[b] <= 27'(sum0[b]) * 27'(y);
+      pass0[b] <= sum0[b];
+      pass1[b] <= sum1[b];
+      by_x[b] <= 28'(sum0[b]) * 28'(weight_x);
+      by_y[b] <= 28'(sum0[b]) * 28'(weight_y);
     end
     for (int b = 0; b < 3; b++) begin
-      mom_xx[b] <= 27'(sum0[b]) * 27'(x0_square) + 27'(sum1[b]) * 27'(x0 <<< 1) + 27'(sum2[b]);
+      pass2[b] <= sum2[b];
+      by_xx[b] <= 28'(sum0[b]) * 28'(weight_xx);
+      by_xy[b] <= 28'(sum0[b]) * 28'(weight_xy);
+      by_yy[b] <= 28'(sum0[b]) * 28'(weight_yy);
+      first_by_x[b] <= 28'(sum1[b]) * 28'(weight_x <<< 1);
+      first_by_y[b] <= 28'(sum1[b]) * 28'(weight_y);
     end
-    row_w <= row_t;
   end
 
-  // Stage W2: second moments with y, combined into the increments of A and B
+  // Stage W2: moments of each base over x = 4 sx + c and y
+  logic signed [29:0] mom_0 [BASES];
+  logic signed [29:0] mom_x [BASES];
+  logic signed [29:0] mom_y [BASES];
+  logic signed [29:0] mom_xx [3];
+  logic signed [29:0] mom_xy [3];
+  logic signed [29:0] mom_yy [3];
+
+  always_ff @(posedge bank_clk) begin
+    for (int b = 0; b < BASES; b++) begin
+      mom_0[b] <= 30'(pass0[b]);
+      mom_x[b] <= 30'(by_x[b]) + 30'(pass1[b]);
+      mom_y[b] <= 30'(by_y[b]);
+    end
+    for (int b = 0; b < 3; b++) begin
+      mom_xx[b] <= 30'(by_xx[b]) + 30'(first_by_x[b]) + 30'(pass2[b]);
+      mom_xy[b] <= 30'(by_xy[b]) + 30'(first_by_y[b]);
+      mom_yy[b] <= 30'(by_yy[b]);
+    end
+  end
+
+  // Stage W3: increments of A and B
   logic signed [29:0] delta [14];
 
   always_ff @(posedge bank_clk) begin
-    logic signed [5:0]  y;
-    logic signed [29:0] mom_xy [3];
-    logic signed [29:0] mom_yy [3];
-    y = $signed({2'b00, row_w});
-    for (int b = 0; b < 3; b++) begin
-      mom_xy[b] = 30'(mom_x[b]) * 30'(y);
-      mom_yy[b] = 30'(mom_y[b]) * 30'(y);
-    end
-    delta[0] <= 30'(mom_0[0]);
-    delta[1] <= 30'(mom_0[1]);
-    delta[2] <= 30'(mom_x[0]) + 30'(mom_y[1]);
-    delta[3] <= 30'(mom_x[1]) - 30'(mom_y[0]);
-    delta[4] <= 30'(mom_0[2]);
-    delta[5] <= 30'(mom_x[1]) + 30'(mom_y[2]);
-    delta[6] <= 30'(mom_x[2]) - 30'(mom_y[1]);
-    delta[7] <= 30'(mom_xx[0]) + (mom_xy[1] <<< 1) + mom_yy[2];
-    delta[8] <= 30'(mom_xx[1]) - mom_yy[1] + mom_xy[2] - mom_xy[0];
-    delta[9] <= 30'(mom_xx[2]) - (mom_xy[1] <<< 1) + mom_yy[0];
-    delta[10] <= 30'(mom_0[3]);
-    delta[11] <= 30'(mom_0[4]);
-    delta[12] <= 30'(mom_x[3]) + 30'(mom_y[4]);
-    delta[13] <= 30'(mom_x[4]) - 30'(mom_y[3]);
+    delta[0] <= mom_0[0];
+    delta[1] <= mom_0[1];
+    delta[2] <= mom_x[0] + mom_y[1];
+    delta[3] <= mom_x[1] - mom_y[0];
+    delta[4] <= mom_0[2];
+    delta[5] <= mom_x[1] + mom_y[2];
+    delta[6] <= mom_x[2] - mom_y[1];
+    delta[7] <= mom_xx[0] + (mom_xy[1] <<< 1) + mom_yy[2];
+    delta[8] <= mom_xx[1] - mom_yy[1] + mom_xy[2] - mom_xy[0];
+    delta[9] <= mom_xx[2] - (mom_xy[1] <<< 1) + mom_yy[0];
+    delta[10] <= mom_0[3];
+    delta[11] <= mom_0[4];
+    delta[12] <= mom_x[3] + mom_y[4];
+    delta[13] <= mom_x[4] - mom_y[3];
   end
 
   // Stage A: accumulators
@@ -308,7 +342,7 @@ module me_affine_accum (
     for (int k = 0; k < 14; k++) begin
       if (start) begin
         acc[k] <= '0;
-      end else if (stage_valid[4]) begin
+      end else if (stage_valid[6]) begin
         acc[k] <= acc[k] + 36'(delta[k]);
       end
     end

@@ -1,6 +1,7 @@
 // Q16.16 division a * 2^16 / b, rounded half away from zero and saturated to 32 bits, for b > 0.
 // We take |a| * 2^17 / b as a 32-bit integer quotient by restoring division, four bits a cycle
 // against the 15 multiples of b, and round it by (Q + 1) >> 1. Issue to result is 10 cycles.
+// The caller gives 3 b with b, so every multiple is one addition away.
 module me_affine_div (
   input  logic               clk,
   input  logic               rst,
@@ -9,6 +10,7 @@ module me_affine_div (
   input  logic               load,
   input  logic signed [57:0] dividend,
   input  logic [39:0]        divisor,
+  input  logic [43:0]        divisor_3,
 
   output logic               finish,
   output logic signed [31:0] quotient
@@ -96,12 +98,12 @@ module me_affine_div (
       low_bits <= {magnitude[14:0], 17'd0};
       base = 44'(divisor);
       odd[0] <= base;
-      odd[1] <= (base << 1) + base;
+      odd[1] <= divisor_3;
       odd[2] <= (base << 2) + base;
       odd[3] <= (base << 3) - base;
       odd[4] <= (base << 3) + base;
-      odd[5] <= (base << 3) + (base << 1) + base;
-      odd[6] <= (base << 4) - (base << 1) - base;
+      odd[5] <= (base << 3) + divisor_3;
+      odd[6] <= (base << 4) - divisor_3;
       odd[7] <= (base << 4) - base;
     end else if (count != 4'd0 && count != 4'd9) begin
       if (count == 4'd1) begin

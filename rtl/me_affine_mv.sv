@@ -30,43 +30,68 @@ module me_affine_mv (
   output logic [63:0]         sb_fy
 );
 
-  // Round half toward zero by 2^7 and clip to 18 bits. The argument is the MV sum divided by 16,
-  // whose low four bits are always zero.
-  function automatic logic signed [17:0] round_clip(input logic signed [24:0] sum);
-    logic               increment;
-    logic signed [21:0] rounded;
-    increment = sum[2] & (sum[24] | sum[1] | sum[0]);
-    rounded = 22'(sum >>> 3) + 22'(increment);
-    if (rounded > 22'sd131071) begin
-      return 18'sd131071;
+  // Round half toward zero by 2^7 and clip to 18 bits. The argument is the MV sum divided by 16 plus
+  // 4, so rounding only has to take 1 back on a tie at or above 0. The whole samples of the MV are
+  // returned as whole - 1 + carry, which lets the position adds (offsets less 1) take the rounding
+  // as their carry-in.
+  typedef struct packed {
+    logic signed [15:0] whole;
+    logic               carry;
+    logic [3:0]         frac;
+  } mv_parts_t;
+
+  function automatic mv_parts_t round_clip(input logic signed [24:0] sum);
+    logic signed [21:0] eighth;
+    logic               tie;
+    eighth = 22'(sum >>> 3);
+    tie = (sum[2:0] == 3'd0) & !sum[24] & (eighth != 22'sd0);
+    if ((eighth > 22'sd131072) | ((eighth == 22'sd131072) & !tie)) begin
+      return '{16'sd8191, 1'b1, 4'd15};
     end
-    if (rounded < -22'sd131072) begin
-      return -18'sd131072;
+    if ((eighth < -22'sd131072) | ((eighth == -22'sd131072) & tie)) begin
+      return '{-16'sd8192, 1'b1, 4'd0};
     end
-    return rounded[17:0];
+    return '{16'(eighth >>> 4), !(tie & (eighth[3:0] == 4'd0)), eighth[3:0] - 4'(tie)};
   endfunction
 
-  // Band flags and per-CU offsets
-  logic [15:0]        band_dead;
-  logic [15:0]        band_wide;
-  logic [12:0]        col_base [4];
-  logic [12:0]        row_base [4];
-  logic signed [15:0] col_rel [4];
-  logic signed [15:0] row_rel [4];
+  // Band flags and per-CU offsets less 1, in the two cycles after load
+  logic                load_late;
+  logic signed [13:0]  origin_x;
+  logic signed [13:0]  origin_y;
+  logic [15:0]         band_dead;
+  logic [15:0]         band_wide;
+  logic signed [13:0]  col_base [4];
+  logic signed [13:0]  row_base [4];
+  logic signed [15:0]  col_rel [4];
+  logic signed [15:0]  row_rel [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_late <= 1'b0;
+    end else begin
+      load_late <= load;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (load) begin
+      origin_x <= win_x0;
+      origin_y <= win_y0;
+      for (int s = 0; s < 4; s++) begin
+        col_base[s] <= $signed({2'b00, cu_x}) + 14'(4 * s) - 14'sd1;
+        row_base[s] <= $signed({2'b00, cu_y}) + 14'(4 * s) - 14'sd1;
+      end
+    end
+    if (load_late) begin
       for (int k = 0; k < 16; k++) begin
         logic signed [14:0] extent;
         extent = $signed({3'b000, band_f[12*k +: 12]});
-        band_dead[k] <= clamp & ((extent == 15'sd0) | (extent <= 15'(win_x0)));
-        band_wide[k] <= !clamp | (extent >= 15'(win_x0) + 15'sd129);
+        band_dead[k] <= clamp & ((extent == 15'sd0) | (extent <= 15'(origin_x)));
+        band_wide[k] <= !clamp | (extent >= 15'(origin_x) + 15'sd129);
       end
       for (int s = 0; s < 4; s++) begin
-        col_base[s] <= 13'(cu_x) + 13'(4 * s);
-        row_base[s] <= 13'(cu_y) + 13'(4 * s);
-        col_rel[s] <= $signed({4'b0000, cu_x}) + 16'sd4 * 16'(s) - 16'(win_x0);
-        row_rel[s] <= $signed({4'b0000, cu_y}) + 16'sd4 * 16'(s) - 16'(win_y0);
+        col_rel[s] <= 16'(col_base[s]) - 16'(origin_x);
+        row_rel[s] <= 16'(row_base[s]) - 16'(origin_y);
       end
     end
   end
@@ -84,7 +109,7 @@ module me_affine_mv (
     end
   end
 
-  // Set constants: MV sums of subblock (0, 0) divided by 16, and the steps between subblocks
+  // Set constants: MV sums of subblock (0, 0) divided by 16, plus 4, and the steps between subblocks
   logic signed [18:0] diff_x;
   logic signed [18:0] diff_y;
   logic signed [24:0] base_x;
@@ -99,8 +124,8 @@ module me_affine_mv (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      base_x <= (25'(v0_x) <<< 3) + 25'(diff_x) - 25'(diff_y);
-      base_y <= (25'(v0_y) <<< 3) + 25'(diff_y) + 25'(diff_x);
+      base_x <= (25'(v0_x) <<< 3) + 25'(diff_x) - 25'(diff_y) + 25'sd4;
+      base_y <= (25'(v0_y) <<< 3) + 25'(diff_y) + 25'(diff_x) + 25'sd4;
       step_x <= 25'(diff_x) <<< 1;
       step_y <= 25'(diff_y) <<< 1;
       step3_x <= 25'(diff_x) * 25'sd6;
@@ -156,23 +181,19 @@ module me_affine_mv (
   always_ff @(posedge clk) begin
     pos_row <= sum_row;
     for (int s = 0; s < 4; s++) begin
-      logic signed [17:0] mv_x;
-      logic signed [17:0] mv_y;
-      logic signed [15:0] whole_x;
-      logic signed [15:0] whole_y;
+      mv_parts_t mv_x;
+      mv_parts_t mv_y;
       mv_x = round_clip(sum_x[s]);
       mv_y = round_clip(sum_y[s]);
-      whole_x = 16'(mv_x >>> 4);
-      whole_y = 16'(mv_y >>> 4);
-      rel_x[s] <= col_rel[s] + whole_x;
-      rel_y[s] <= row_rel[sum_row] + whole_y;
-      frac_x[s] <= mv_x[3:0] != 4'd0;
-      frac_y[s] <= mv_y[3:0] != 4'd0;
+      rel_x[s] <= col_rel[s] + $signed(mv_x.whole) + 16'(mv_x.carry);
+      rel_y[s] <= row_rel[sum_row] + $signed(mv_y.whole) + 16'(mv_y.carry);
+      frac_x[s] <= mv_x.frac != 4'd0;
+      frac_y[s] <= mv_y.frac != 4'd0;
       if (sum_valid) begin
-        sb_xi[14*{sum_row, 2'(s)} +: 14] <= 14'($signed({3'b000, col_base[s]}) + whole_x);
-        sb_yi[14*{sum_row, 2'(s)} +: 14] <= 14'($signed({3'b000, row_base[sum_row]}) + whole_y);
-        sb_fx[4*{sum_row, 2'(s)} +: 4] <= mv_x[3:0];
-        sb_fy[4*{sum_row, 2'(s)} +: 4] <= mv_y[3:0];
+        sb_xi[14*{sum_row, 2'(s)} +: 14] <= 14'(16'(col_base[s]) + $signed(mv_x.whole) + 16'(mv_x.carry));
+        sb_yi[14*{sum_row, 2'(s)} +: 14] <= 14'(16'(row_base[sum_row]) + $signed(mv_y.whole) + 16'(mv_y.carry));
+        sb_fx[4*{sum_row, 2'(s)} +: 4] <= mv_x.frac;
+        sb_fy[4*{sum_row, 2'(s)} +: 4] <= mv_y.frac;
       end
     end
   end

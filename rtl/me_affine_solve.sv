@@ -1,7 +1,8 @@
 // Q16.16 solve of the 4x4 normal equations and the control-point update. We first scale the
 // accumulators to 24 bits, then run a fixed schedule of ten divisions and 26 products over one
-// divider and one 40 x 16-bit multiplier: forward elimination, back substitution, and the update.
-// The schedule depends on no data, so a solve always takes 122 cycles, or stops at a pivot of 0 or less.
+// divider and one three-stage 40 x 32-bit multiplier: elimination, back substitution, update.
+// The schedule depends on no data, so the new control points are out 121 cycles after start,
+// unless a pivot of 0 or less stops the solve earlier.
 module me_affine_solve (
   input  logic                clk,
   input  logic                rst,
@@ -187,27 +188,60 @@ module me_affine_solve (
     return value[17:0];
   endfunction
 
-  // Control
+  // Control. Operations are decoded two cycles ahead: their operands are fetched into registers in
+  // the cycle before issue, so each multiplication and division starts from registers.
   logic       busy;
   logic [6:0] tick;
+  logic [6:0] next_tick;
   logic       pivot_bad;
-  logic [2:0] check;
+  logic       check;
+  logic [2:0] next_check;
+  mul_op_t    mul_fetch;
+  logic       now_issue;
+  logic [4:0] now_from;
+  logic [4:0] now_dest;
+  div_op_t    div_fetch;
+  logic       div_issue;
 
-  assign check = pivot_check(tick);
-  assign singular = check[2] & pivot_bad;
+  assign singular = check & pivot_bad;
+  assign next_check = pivot_check(next_tick);
   assign done = busy & (singular | (tick == LAST_TICK));
+  assign next_tick = start ? 7'd0 : tick + 7'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
       tick <= 7'd0;
-    end else if (start) begin
-      busy <= 1'b1;
-      tick <= 7'd0;
-    end else if (busy) begin
-      tick <= tick + 7'd1;
-      if (done) begin
+      check <= 1'b0;
+      mul_fetch <= '0;
+      now_issue <= 1'b0;
+      now_from <= '0;
+      now_dest <= '0;
+      div_fetch <= '0;
+      div_issue <= 1'b0;
+    end else begin
+      if (start) begin
+        busy <= 1'b1;
+      end else if (done) begin
         busy <= 1'b0;
+      end
+      if (start | busy) begin
+        tick <= next_tick;
+      end
+      if (start | busy & !done) begin
+        check <= next_check[2];
+        mul_fetch <= mul_schedule(next_tick + 7'd1);
+        now_issue <= mul_fetch.issue;
+        now_from <= mul_fetch.from;
+        now_dest <= mul_fetch.dest;
+        div_fetch <= div_schedule(next_tick + 7'd1);
+        div_issue <= div_fetch.issue;
+      end else begin
+        check <= 1'b0;
+        mul_fetch <= '0;
+        now_issue <= 1'b0;
+        div_fetch <= '0;
+        div_issue <= 1'b0;
       end
     end
   end
@@ -226,7 +260,10 @@ module me_affine_solve (
   logic signed [57:0] sum [3];
   logic signed [31:0] factor [7];
 
-  assign pivot_bad = entry[{check[1:0], 2'b00} + 5'({3'b000, check[1:0]})] <= 40'sd0;
+  // The pivot is final at least a cycle before its test, so the test reads it a cycle ahead
+  always_ff @(posedge sclk) begin
+    pivot_bad <= entry[{next_check[1:0], 2'b00} + 5'({3'b000, next_check[1:0]})] <= 40'sd0;
+  end
 
   // Scale: s = max(0, bitlen(m) - 24), where m is the largest |A| or |B|. |A[k][l]| never exceeds
   // the larger of A[k][k] and A[l][l], so the diagonal and B are enough.
@@ -235,7 +272,10 @@ module me_affine_solve (
   logic [3:0]         scale_step;
   logic signed [39:0] scaled;
 
+  logic [ENTRIES-1:0] scale_mask;
+
   assign scale_step = 4'(tick - 7'd1);
+  assign scale_mask = (busy & (tick >= 7'd1) & (tick < 7'd15)) ? scale_dest(scale_step) : '0;
 
   always_ff @(posedge sclk) begin
     logic [35:0] any;
@@ -273,33 +313,80 @@ module me_affine_solve (
     scaled = 40'(rounded >>> scale);
   end
 
-  // Products, in three steps: low half of the factor, high half, then subtract
-  mul_op_t            mul_now;
-  mul_op_t            mul_high;
+  // Products, in three steps from the operand registers: four 40 x 8-bit partial products of the
+  // magnitudes, their sum with the rounding, and the subtraction with the sign of x k applied.
+  // A factor that the divider finishes in the fetch cycle is taken from its output.
+  logic               high_issue;
+  logic [4:0]         high_from;
+  logic [4:0]         high_dest;
   logic               sub_issue;
-  logic [4:0]         sub_from;
   logic [4:0]         sub_dest;
-  logic signed [39:0] mul_x;
-  logic signed [31:0] mul_k;
+  logic [39:0]        mul_x;
+  logic [31:0]        mul_k;
   logic               mul_negative;
-  logic signed [40:0] partial;
-  logic signed [56:0] product;
+  logic [47:0]        piece [4];
+  logic               piece_negative;
+  logic [39:0]        partial;
+  logic [55:0]        product;
+  logic               sub_negative;
   logic signed [57:0] minuend;
   logic signed [58:0] difference;
   logic signed [57:0] mul_result;
 
-  assign mul_now = busy ? mul_schedule(tick) : '0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      high_issue <= 1'b0;
+      high_from <= '0;
+      high_dest <= '0;
+      sub_issue <= 1'b0;
+      sub_dest <= '0;
+    end else begin
+      high_issue <= now_issue;
+      high_from <= now_from;
+      high_dest <= now_dest;
+      sub_issue <= high_issue;
+      sub_dest <= high_dest;
+    end
+  end
+
+  // rnd_shift(x k, 16) = sign(x k) ((|x| |k| + 2^15) >> 16), where the low 16 bits of |k| give
+  // the rounded carry into the high ones.
+  always_ff @(posedge sclk) begin
+    if (mul_fetch.issue) begin
+      logic signed [31:0] k;
+      logic signed [39:0] x;
+      k = (div_finish & (div_dest == mul_fetch.factor)) ? quotient : factor[mul_fetch.factor];
+      x = entry[mul_fetch.x];
+      mul_x <= x[39] ? 40'(-x) : 40'(x);
+      mul_k <= k[31] ? 32'(-k) : 32'(k);
+      mul_negative <= x[39] ^ k[31];
+    end
+    if (now_issue) begin
+      for (int j = 0; j < 4; j++) begin
+        piece[j] <= 48'(mul_x) * 48'(mul_k[8*j +: 8]);
+      end
+      piece_negative <= mul_negative;
+    end
+    if (high_issue) begin
+      partial <= 40'((56'(piece[0]) + (56'(piece[1]) << 8) + 56'd32768) >> 16);
+      product <= 56'(piece[2]) + (56'(piece[3]) << 8);
+      sub_negative <= piece_negative;
+      if (high_from >= T0) begin
+        minuend <= sum[2'(high_from - T0)];
+      end else begin
+        minuend <= 58'(entry[high_from]);
+      end
+    end
+  end
 
   always_comb begin
-    mul_x = mul_now.issue ? entry[mul_now.x] : entry[mul_high.x];
-    mul_k = factor[mul_now.issue ? mul_now.factor : mul_high.factor];
-    mul_negative = (mul_x[39] ^ mul_k[31]) & (mul_x != 40'sd0) & (mul_k != 32'sd0);
-    if (sub_from >= T0) begin
-      minuend = sum[2'(sub_from - T0)];
+    logic [56:0] magnitude;
+    magnitude = 57'(product) + 57'(partial);
+    if (sub_negative) begin
+      difference = 59'(minuend) + 59'(magnitude);
     end else begin
-      minuend = 58'(entry[sub_from]);
+      difference = 59'(minuend) - 59'(magnitude);
     end
-    difference = 59'(minuend) - 59'(product);
     if (sub_dest >= T0) begin
       mul_result = 58'(difference);
     end else if (difference > 59'sh7f_ffff_ffff) begin
@@ -311,64 +398,45 @@ module me_affine_solve (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      mul_high <= '0;
-      sub_issue <= 1'b0;
-      sub_from <= '0;
-      sub_dest <= '0;
-    end else begin
-      mul_high <= mul_now;
-      sub_issue <= mul_high.issue;
-      sub_from <= mul_high.from;
-      sub_dest <= mul_high.dest;
-    end
-  end
-
-  // rnd_shift(x k, 16) = (x k_high 2^16 + x k_low + 2^15 - negative) >>> 16
-  always_ff @(posedge sclk) begin
-    if (mul_now.issue) begin
-      logic signed [57:0] low;
-      low = 58'(mul_x) * $signed({41'd0, mul_k[15:0]}) + 58'sd32768 - 58'(mul_negative);
-      partial <= 41'(low >>> 16);
-    end
-    if (mul_high.issue) begin
-      product <= 57'(mul_x) * 57'($signed(mul_k[31:16])) + 57'(partial);
-    end
-  end
-
-  // Divider
-  div_op_t            div_now;
+  // Divider. The dividend is fetched in the cycle before issue, from the product or scaled value
+  // that is being written then if it is the one.
   logic [2:0]         div_dest;
   logic               div_finish;
   logic signed [31:0] quotient;
   logic signed [57:0] div_num;
+  logic [39:0]        div_den;
+  logic [43:0]        div_den_3;
 
-  assign div_now = busy ? div_schedule(tick) : '0;
-
-  always_comb begin
-    if (div_now.num >= T0) begin
-      div_num = sum[2'(div_now.num - T0)];
-    end else begin
-      div_num = 58'(entry[div_now.num]);
+  always_ff @(posedge sclk) begin
+    if (div_fetch.issue) begin
+      if (sub_issue & (sub_dest == div_fetch.num)) begin
+        div_num <= mul_result;
+      end else if ((div_fetch.num < T0) && scale_mask[div_fetch.num]) begin
+        div_num <= 58'(scaled);
+      end else if (div_fetch.num >= T0) begin
+        div_num <= sum[2'(div_fetch.num - T0)];
+      end else begin
+        div_num <= 58'(entry[div_fetch.num]);
+      end
+      div_den <= entry[{div_fetch.pivot, 2'b00} + 5'({3'b000, div_fetch.pivot})];
+      div_den_3 <= 44'(entry[{div_fetch.pivot, 2'b00} + 5'({3'b000, div_fetch.pivot})]) * 44'd3;
+      div_dest <= div_fetch.dest;
     end
   end
 
   me_affine_div u_div (
-    .clk      (clk),
-    .rst      (rst),
-    .dclk     (sclk),
-    .load     (div_now.issue),
-    .dividend (div_num),
-    .divisor  (entry[{div_now.pivot, 2'b00} + 5'({3'b000, div_now.pivot})]),
-    .finish   (div_finish),
-    .quotient (quotient)
+    .clk       (clk),
+    .rst       (rst),
+    .dclk      (sclk),
+    .load      (div_issue),
+    .dividend  (div_num),
+    .divisor   (div_den),
+    .divisor_3 (div_den_3),
+    .finish    (div_finish),
+    .quotient  (quotient)
   );
 
   always_ff @(posedge sclk) begin
-    if (div_now.issue) begin
-      div_dest <= div_now.dest;
-    end
     if (div_finish) begin
       factor[div_dest] <= quotient;
     end
@@ -376,8 +444,6 @@ module me_affine_solve (
 
   // Writes to M and to the sums
   always_ff @(posedge sclk) begin
-    logic [ENTRIES-1:0] scale_mask;
-    scale_mask = (busy & (tick >= 7'd1) & (tick < 7'd15)) ? scale_dest(scale_step) : '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (scale_mask[e]) begin
         entry[e] <= scaled;
