@@ -1,0 +1,104 @@
+# niltava_me from RTL to placement
+
+DESIGN := niltava_me
+BUILD ?= build/$(DESIGN)
+
+# Platform, with all three thresholds and the slow corner for synthesis and placement
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_USE_VT := RVT LVT SLVT
+CORNER := WC
+include $(PLATFORM_DIR)/config.mk
+
+include tools/tools.mk
+
+export DESIGN
+export FLOW_BUILD := $(BUILD)
+export RTL_FILES ?= rtl/files.f
+export SDC_FILE := constraints/$(DESIGN)_func.sdc
+export SLOW_LIBS := $(WC_NLDM_LIB_FILES)
+export MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
+export CELL_LEFS := $(SC_LEF) $(ADDITIONAL_LEFS)
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export SYNTH_NETLIST := $(BUILD)/1_synth.v
+export SYNTH_REPORTS := $(BUILD)/reports
+export SYNTH_HINTS := $(BUILD)/1_synth_hints
+
+SOURCES := $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILES))
+CONSTRAINTS := $(SDC_FILE) constraints/$(DESIGN)_common.sdc
+LAYOUT_SCRIPTS := flow/common.tcl $(wildcard $(FLOW_HOOKS)/*)
+KIT_VIEWS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(MACRO_LIBS)
+
+DRAW := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+.PHONY: synth floorplan place check_floorplan equiv clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_3_pdn.odb
+place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
+
+# Each stage reads the database of the stage before it and runs again only when the content of its inputs
+# changes. Its input list (project files by hash, kit files and tool versions by name, and its own settings)
+# is rewritten only when it differs, so the list's date tells make whether the stage must run.
+define inputs
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@{ sha256sum $(1); printf '%s\n' $(KIT_VIEWS) $(2); grep -E '^set ($(3))_' flow/settings.tcl || true; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@echo "$(1): log in $(BUILD)/logs/$(1).log"
+	@$(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+# Synthesis
+$(BUILD)/1_synth.inputs: FORCE
+	$(call inputs,$(RTL_FILES) $(SOURCES) $(CONSTRAINTS) tools/synth.tcl,$(SYNTHESIS_VERSION),synth)
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
+	$(call run_stage,1_synth,$(SYNTHESIZE))
+
+# Floorplan, scan flops and power grid
+$(BUILD)/2_1_floorplan.inputs: $(BUILD)/1_synth.v FORCE
+	$(call inputs,$< $(CONSTRAINTS) flow/floorplan.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),floorplan)
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.inputs
+	$(call run_stage,2_1_floorplan,$(LAYOUT) flow/floorplan.tcl)
+
+$(BUILD)/2_2_scan.inputs: $(BUILD)/2_1_floorplan.odb FORCE
+	$(call inputs,$< flow/scan_swap.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),scan)
+
+$(BUILD)/2_2_scan.odb: $(BUILD)/2_2_scan.inputs
+	$(call run_stage,2_2_scan,$(LAYOUT) flow/scan_swap.tcl)
+
+$(BUILD)/2_3_pdn.inputs: $(BUILD)/2_2_scan.odb FORCE
+	$(call inputs,$< flow/pdn.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),pdn|floorplan_macro)
+
+$(BUILD)/2_3_pdn.odb: $(BUILD)/2_3_pdn.inputs
+	$(call run_stage,2_3_pdn,$(LAYOUT) flow/pdn.tcl)
+
+# Placement
+$(BUILD)/3_place.inputs: $(BUILD)/2_3_pdn.odb FORCE
+	$(call inputs,$< $(CONSTRAINTS) flow/place.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),place)
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place.inputs
+	$(call run_stage,3_place,$(LAYOUT) flow/place.tcl)
+
+$(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl
+	$(call run_stage,3_place_picture,PICTURE_DEF=$(BUILD)/3_place.def PICTURE=$@ $(DRAW) flow/picture.tcl)
+
+# Floorplan targets, held against the floorplan and the placed design
+check_floorplan: $(BUILD)/2_3_pdn.odb $(BUILD)/3_place.odb
+	@CHECK_STAGE=floorplan CHECK_DB=$(BUILD)/2_3_pdn.odb $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
+		|| { tail -n 40 $(BUILD)/logs/check_floorplan.log; exit 1; }
+	@CHECK_STAGE=place CHECK_DB=$(BUILD)/3_place.odb $(LAYOUT) scripts/check_floorplan.tcl >> $(BUILD)/logs/check_floorplan.log 2>&1 \
+		|| { tail -n 40 $(BUILD)/logs/check_floorplan.log; exit 1; }
+	@grep '^check_floorplan' $(BUILD)/logs/check_floorplan.log
+
+# The placed netlist, scan flops and repairs included, against the RTL
+equiv: $(BUILD)/3_place.odb
+	$(call run_stage,4_equiv,$(EQUIVALENCE) $(BUILD)/3_place.v)
+	@tail -n 1 $(BUILD)/logs/4_equiv.log
+
+clean:
+	rm -rf $(BUILD)
