@@ -85,7 +85,8 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/niltava_me_func.sdc"
+      "constraints/niltava_me_func.sdc",
+      "constraints/niltava_me_shift.sdc"
     ]
   },
   "goal": {

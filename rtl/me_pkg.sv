@@ -3,7 +3,7 @@ package me_pkg;
   // Array size
   // Only 12 and 16 are supported. The cost unit forms one rate term a cycle, so a group of 17
   // columns would not get its terms within its 16 cycles.
-  localparam int SAD_COLUMNS = 16;
+  localparam int SAD_COLUMNS = 12;
   localparam int SAD_GROUPS = (32 + SAD_COLUMNS - 1) / SAD_COLUMNS;
 
   // Field widths
