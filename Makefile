@@ -30,7 +30,7 @@ KIT_VIEWS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(MACRO_LIBS)
 
 DRAW := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place check_floorplan equiv clean FORCE
+.PHONY: synth floorplan place check_floorplan equiv ci model clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -99,6 +99,19 @@ check_floorplan: $(BUILD)/2_3_pdn.odb $(BUILD)/3_place.odb
 equiv: $(BUILD)/3_place.odb
 	$(call run_stage,4_equiv,$(EQUIVALENCE) $(BUILD)/3_place.v)
 	@tail -n 1 $(BUILD)/logs/4_equiv.log
+
+# Reference model's own tests
+model:
+	python3 -m unittest discover -s model
+
+# Continuous integration: model, function checks with mutants, the flow through placement, equivalence
+# and the constraints of the placed design
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+ci: model
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(MAKE) place check_floorplan equiv
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/ci_early
 
 clean:
 	rm -rf $(BUILD)
