@@ -3,9 +3,14 @@ niltava_me design review
 ========================
 
 The architecture was reviewed before any design work by reviewers who had no part in it and worked concrete cases through it. The
-corrected plan was reviewed a second time, and one more fault turned up while the group spans were derived for the specification. Every
-finding below is fixed in the specification or the interface specification. The last column is filled in from real runs, so "to run"
-means the check exists in the plan but has not yet passed on this design, and "planned" means the check itself is later work.
+corrected plan was reviewed a second time, and one more fault (finding 16) turned up while the group spans were derived for the
+specification. Finding 17 turned up when the affine subblock positions of the RTL were checked against the host rule. Findings 1 to 16
+are fixed in the specification or the interface specification.
+
+A status of "passes" means that every check in that row has run on this design and passed. The bench runs pass in Verilator at C = 12
+and C = 16, the RTL assertions are active in every bench run, all 51 unit tests of the reference model pass, and the case generator's
+condition checks pass for every case. "Planned" means that a check in the row is later work and has not run. Finding 17 is open, and
+its status gives what the bench reports on it.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +20,7 @@ means the check exists in the plan but has not yet passed on this design, and "p
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
      - Status
    * - 1
      - Integer groups were not word-aligned. A CU at window column 64 with start MV x = +3 had its raster start at column 51, so the
@@ -23,9 +28,9 @@ means the check exists in the plan but has not yet passed on this design, and "p
        phase 1,036 cycles and the CU 2,386.
      - serious
      - Raster left edge rounded down to a word, L = 8 floor((x_start - 12) / 8) (specification, Integer search).
-     - Bench run raster (start MV x at every residue mod 8). RTL assertion of the integer-phase length. Model unit tests of the raster
-       edge.
-     - to run
+     - Bench run raster, whose case the generator checks for start MV x at every residue mod 8, positive and negative. The
+       integer-phase length assertion in ``me_seq``. Model unit tests of the raster edge.
+     - passes
    * - 2
      - Clamp source outside the data, and the no-clean code. A dirty CU at x = 1,280 with clean columns 0 to 639 would take every sample
        from column 639, which no window holds. A clean CU whose span lay wholly right of the clean column needed a word that the span
@@ -35,17 +40,18 @@ means the check exists in the plan but has not yet passed on this design, and "p
        of F reads the word with F - 1. A band with F = 0, or with F - 1 left of the window, makes its candidates invalid by a validity bit
        apart from the cost, and the result reports no valid candidate (specification, Reference access and validity).
      - Bench run clamp (F inside the span, wholly left of it, left of the window, F = 0, F at or above the width, clamp off, no valid
-       candidate). Model unit tests. A valid candidate with a saturated cost cannot occur (see specification, MV bits, cost and
-       compare), so the compare order is covered by a high-cost valid candidate against a cheaper invalid one of lower index.
-     - to run
+       candidate), each case checked by the generator. Model unit tests. A valid candidate with a saturated cost cannot occur (see
+       specification, MV bits, cost and compare), so the compare order is covered by a high-cost valid candidate against a cheaper
+       invalid one of lower index.
+     - passes
    * - 3
      - The last affine update was never costed. With three solves, the third control-point set had no verdict and no cost but would have
        been reported. Costing it added 167 cycles and broke the 2,012-cycle bound.
      - moderate
      - At most 3 evaluations and 2 solves, with no solve after the last evaluation (specification, Affine search). The set reported is
        now the best valid one (row 11).
-     - Bench run affine (limits 0 to 3, evaluation count at its limit). Model unit tests.
-     - to run
+     - Bench run affine (limits 0 to 3, evaluation count at its limit, checked by the generator). Model unit tests.
+     - passes
    * - 4
      - A map swap overtook queued searches. A search of picture R + 1 waited while the map words and swap of R + 2 arrived, then loaded
        the extents of R + 2 and used columns that are dirty in its own reference.
@@ -53,23 +59,25 @@ means the check exists in the plan but has not yet passed on this design, and "p
      - Commands take effect in order, and a MAP_WRITE or MAP_SWAP waits until every earlier search has loaded its extents (interface
        specification, MAP_WRITE and MAP_SWAP).
      - Bench run order (a search queued behind a busy one, then map writes and a swap). Bench run workload (a swap in mid-row).
-     - to run
+     - passes
    * - 5
      - The cycle bound failed at C = 14 and 15, and above 17. Three groups make the integer phase 780 cycles, and with 1,350 for the
        rest the CU took 2,130, over 2,085 (C = 14) and 2,046 (C = 15). At C = 18 to 20 a group needs five words.
      - moderate
      - Everything but the integer phase at most 1,250 cycles, with an affine evaluation at most 170 and a solve at most 140. C at most
        17 (specification, Cycle budget).
-     - Bench run workload, FIGURE cu_cycles against 8,192/C + 1,500 with the worst command (3 evaluations, new window).
-     - to run
+     - Bench run workload, which fails if ``cu_cycles`` exceeds 8,192/C + 1,500. At C = 12 it measures 1,993 against 2,182. The
+       design uses C = 12.
+     - passes
    * - 6
      - The CU bound was unclear between command acceptance and a complete window. A new window needs 512 refill beats, so from command
        acceptance the first CU of a row would take 512 cycles plus its search.
      - moderate
      - The bound counts from the search start, with the window complete. Refill counts in the spacing of results (specification, Cycle
        budget).
-     - Bench run workload, which includes a new window and prints FIGURE cu_cycles, cu_latency and cu_interval.
-     - to run
+     - Bench run workload, which includes a new window. At C = 12 it measures ``cu_interval`` 1,678 against 2,298 and
+       ``cu_latency`` 7,275.
+     - passes
    * - 7
      - Scan chains could not balance within one flop. There are about 10,000 ``clk`` flops and a few hundred ``reg_clk`` flops, so a
        ``reg_clk``-only chain is hundreds of flops shorter than the others.
@@ -88,7 +96,7 @@ means the check exists in the plan but has not yet passed on this design, and "p
        Configuration and resets).
      - Bench runs reset_core and reset_reg (each reset alone in mid-traffic and mid-transfer, a command and a register access in the
        first cycle after each reset). Bench runs config_frac and config_cap.
-     - to run
+     - passes
    * - 9
      - The clock tree from the southwest corner was over budget. Figures for a 52,000-cell ASAP7 block give about 300 ps of LVT tree,
        and a 148 um trunk adds about 56 ps, so LVT lands at 340 to 356 ps and RVT at 430 to 460 ps. A trunk over unlisted gated nets left
@@ -96,7 +104,8 @@ means the check exists in the plan but has not yet passed on this design, and "p
      - serious
      - Clock cells in LVT or SLVT, clock wires estimated on M5, gated and free branches balanced together with a skew bound, and a
        budget of about 60 ps to the centre plus 260 ps of tree. Clock cells and port registers stay out of the leakage swap, and port
-       registers sit near the mean arrival (specification, Clocking and scan).
+       registers sit near the mean arrival (specification, Clocking and scan). The core as built is larger than planned, and the run to
+       its centre takes about 82 ps, which leaves 8 ps of the budget.
      - The insertion and skew script at SS, TT and FF after the first clock tree, and again on the recovered database.
      - planned
    * - 10
@@ -105,52 +114,65 @@ means the check exists in the plan but has not yet passed on this design, and "p
      - serious
      - Any integer, fractional or affine candidate whose clamped footprint needs a row or column outside the window is invalid
        (specification, Reference access and validity).
-     - Bench run clamp (integer and fractional candidates that leave the window). Bench runs raster and random. Model unit tests.
-     - to run
+     - Bench run clamp (integer and fractional candidates that leave the window, checked by the generator). Bench runs raster,
+       random and stall. Model unit tests.
+     - passes
    * - 11
      - The affine result was the last set evaluated. When an update raises the cost, a worse set was reported than one already seen.
      - moderate
      - The valid set with the lowest cost is reported, and a tie keeps the earlier evaluation (specification, Affine search).
-     - Bench run affine (best set not the last). Model unit tests.
-     - to run
+     - Bench run affine (best set before the last, checked by the generator). Model unit tests.
+     - passes
    * - 12
      - Singular normal equations had no defined outcome. A flat block gives all-zero gradients, and vertical stripes give a zero
        second pivot, so the solve divided by zero.
      - moderate
      - A zero or negative pivot ends the loop without an update, and the best valid set so far is reported with end reason 2
        (specification, Affine search).
-     - Bench run affine (flat block, vertical stripes). Model unit tests.
-     - to run
+     - Bench run affine (flat block and vertical stripes, each checked by the generator to end on a zero pivot). Model unit tests.
+     - passes
    * - 13
      - Window rows above the picture had no map entry. A window with Y0 < 0 on the top CU row reads rows for which no band exists, and
        the same holds below the picture.
      - moderate
      - Y0 is signed. Rows above the picture use band 0's extent, the band index is clamped to 279, and the host writes the entries
        below the picture (specification, Memories).
-     - Bench run clamp (Y0 negative). Model unit tests.
-     - to run
+     - Bench run clamp (Y0 negative, checked by the generator). Model unit tests.
+     - passes
    * - 14
      - The 8-cycle affine verdict was missing from the plan. The requirements need the clean-area verdict for all 16 subblocks within
        8 cycles of a control-point update, and the plan gave it no unit, schedule or check.
      - serious
      - ``me_affine`` derives four subblocks a cycle and checks them against its own copy of the 16 band extents. The 8 cycles count
        from the set's control points being registered to the verdict (specification, Affine search).
-     - RTL assertion of the verdict latency, active in every bench run. Bench run affine.
-     - to run
+     - The verdict-latency assertion in ``me_affine``, active in every bench run. Bench run affine.
+     - passes
    * - 15
      - The verdict conflicted with the clamp. A verdict that rejects every footprint crossing the clean boundary rejects sets that the
        fetcher serves by clamping, such as a footprint across F = 600 with the clamp on.
      - moderate
      - The verdict uses the fetcher's validity rule. A footprint fails only if a touched band has no usable clean sample or a used row or
        column is outside the window, and one failing subblock makes the set invalid (specification, Affine search).
-     - Bench run clamp (affine footprint across F = 600, valid). Bench run affine (a set touching a band with F = 0, end reason 1).
-       Model unit tests.
-     - to run
+     - Bench run clamp (affine footprint across the clean boundary, valid). Bench run affine (a later set touching a band with F = 0,
+       end reason 1). Both checked by the generator. Model unit tests.
+     - passes
    * - 16
      - Word-aligned raster rows still split groups at C = 13, 14 and 15. At C = 14 the second group starts at offset 14 with 14
        candidates and needs samples 6 to 34 of its span, which is a fifth word in the bank of the first.
      - moderate
-     - Only C = 12, 16 and 17 are supported, because only there does every group fit one span (specification, Group spans and the
+     - Only at C = 12, 16 and 17 does every group fit one span, and the RTL supports 12 and 16 (specification, Group spans and the
        choice of C).
-     - Nothing at C = 16, where it cannot occur. A trial at another C must rerun the raster run with the integer-phase assertion.
-     - to run at a new C
+     - Bench run raster with the integer-phase length assertion, at C = 12 and C = 16. The design uses C = 12, where every group fits
+       one span.
+     - passes
+   * - 17
+     - Subblock positions wrap with the clamp on. ``sb_xi`` is 14-bit signed, while control points near the 18-bit clip reach column
+       12,298. With cu_x = 4,000, X0 = 3,968, the clamp on, F = 4,050 in every band, limit 1 and cp0 = cp1 = (131,071, 0), the set
+       passes the verdict and the model takes every sample from column 4,049. The fetcher gets column -4,193 and does not clamp it, so
+       the bench reports a_cost 22,214 where the model expects 21,455. Only control points more than 4,000 samples right of the CU
+       reach the case.
+     - minor
+     - Open. Widening ``sb_xi`` and ``sb_yi`` to 16 bits, as the other sample coordinates are, removes it (specification, Affine
+       search). With the clamp off a wrapped set is invalid, as with exact arithmetic.
+     - Bench run affine on a one-search case with the failing values, built outside the committed cases.
+     - fails

@@ -278,6 +278,10 @@ A search takes two beats. The second beat is the one right after a SEARCH beat, 
      - reserved
      - Ignored
 
+Every SEARCH must keep its window within 1,024 samples of the CU, that is \|X0 - cu_x\| <= 1,024 and \|Y0 - cu_y\| <= 1,024, and its
+start MV below 16,384 in each component, \|start_mv_x\| < 16,384 and \|start_mv_y\| < 16,384. The results of a search outside these
+limits are not specified.
+
 MAP_WRITE and MAP_SWAP
 ----------------------
 
@@ -314,7 +318,8 @@ Source samples
 
 Every SEARCH needs 32 source beats, sent in the order of the searches. Beat n (n = 0 to 31) of a CU carries row n >> 1, and
 ``src_data[8k+7:8k]`` is the sample at column 8 (n & 1) + k of that row. The unit holds two CUs. ``src_ready`` is 1 while a slot is free,
-and a slot is freed when its search has copied it at the start.
+and a slot is freed when its search has copied it at the start. The copy takes 35 cycles and has the source macro's single port to
+itself, so ``src_ready`` can stay 0 for up to about 31 cycles of a copy even while the other slot is free.
 
 Window refill
 =============
@@ -335,7 +340,9 @@ refill_mask, in ascending s, the host sends 64 beats for window rows r = 0 to 63
      - Word column 2s + 1 of window row r
 
 The unit never checks the contents. Refill beats of a search are taken only after the previous search's last window read and before
-this search starts, and ``refill_ready`` is 0 at all other times. A search with refill_mask 0 takes no beats.
+this search starts, and ``refill_ready`` is 0 at all other times. It opens for exactly the beats of the search that owns this refill
+window, 64 for each bit of its mask, so beats of a later search wait even when they are offered early. A search with refill_mask 0
+takes no beats.
 
 Results
 =======
@@ -438,7 +445,7 @@ Registers sit in the ``reg_clk`` domain at word addresses. Addresses that are no
    * - 0
      - ID
      - RO
-     - 0x4D45_1001 at C = 16
+     - 0x4D45_0C01 at C = 12
      - [31:16] 0x4D45, [15:8] C (``SAD_COLUMNS``), [7:0] version 0x01
    * - 1
      - CONTROL
@@ -460,10 +467,11 @@ Registers sit in the ``reg_clk`` domain at word addresses. Addresses that are no
      - Meaning
    * - [15:0]
      - done
-     - Searches completed since the core reset, wrapping
+     - Searches completed since the core reset, wrapping. A search counts once its last result beat has entered the result output
+       register, so the count can be one ahead of the beats taken at the port
    * - [16]
      - busy
-     - A search is in progress
+     - From the start of a search until its last result beat has entered the result output register
    * - [17]
      - configured
      - The core holds a configuration
@@ -478,8 +486,9 @@ Bits [17:0] are a snapshot that the core takes for each read. Bit 18 is kept on 
 While the core is in reset, a STATUS read answers at once with bits [17:0] at 0.
 
 A CONTROL value that the core has loaded (cfg_pending = 0) is applied in the next cycle in which no search is in progress, and every
-search that starts after that uses it. enable = 0 holds ``cmd_ready`` at 0, and commands already taken still run. frac_enable = 0 makes
-the integer best the translational result. affine_cap limits the evaluations to min(affine_limit, affine_cap).
+search that starts after that uses it. The core has at least one such cycle between two searches. enable = 0 holds ``cmd_ready`` at 0,
+and commands already taken still run. frac_enable = 0 makes the integer best the translational result. affine_cap limits the
+evaluations to min(affine_limit, affine_cap).
 
 Register protocol
 =================
@@ -487,15 +496,32 @@ Register protocol
 A request is taken at a rising ``reg_clk`` edge at which ``reg_req`` is 1 and ``reg_ack`` is 0. ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` must be stable from then until ``reg_ack``. Some cycles later ``reg_ack`` is 1 for exactly one cycle, with the read data on
 ``reg_rdata``. The host lowers ``reg_req`` after the edge at which it sees ``reg_ack``, and a ``reg_req`` still at 1 at the next edge
-starts a new request. ID and CONTROL answer two cycles after the request is taken. STATUS answers when the core's snapshot arrives, about
-10 cycles later, or at once while the core is in reset. Every request is acknowledged unless a reg reset cuts it.
+starts a new request. Every request is acknowledged unless a reg reset cuts it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Request taken at edge E0
+     - ``reg_ack``
+   * - ID, CONTROL, any write, unlisted address
+     - 1 in the cycle from edge E1 to edge E2, so the host sees it at E2
+   * - STATUS read
+     - 1 for one cycle about 8 to 12 cycles after E0, once the core's snapshot has arrived
+   * - STATUS read while the core is in reset
+     - 1 in the cycle from edge E1 to edge E2, with bits [17:0] at 0
 
 Resets
 ======
 
-Each reset takes effect two to three cycles of its own clock after its pin falls and ends two to three cycles after the pin rises. The
-pin must stay low for at least three cycles of its clock. While a domain is in reset, none of its ports takes a transfer, and the
-other domain goes on running.
+Each reset takes effect two to three cycles of its own clock after its pin falls and ends two to three cycles after the pin rises. Its
+ports are quiet (ready and valid at 0, ``reg_ack`` at 0) within three cycles after the pin falls and stay quiet until the synchronised
+reset ends. While a domain is in reset, none of its ports takes a transfer, and the other domain goes on running.
+
+``reg_rst_n`` must stay low for at least three ``reg_clk`` cycles. ``rst_n`` must stay low for at least three ``clk`` cycles and also at
+least two ``reg_clk`` cycles (8 ns), because the register side watches the core reset through its own synchronizer on ``reg_clk``, which
+can miss a pulse shorter than about one ``reg_clk`` cycle. A STATUS read in flight over such a reset would return the snapshot taken
+before it.
 
 .. list-table::
    :header-rows: 1

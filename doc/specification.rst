@@ -8,111 +8,150 @@ searches it against a resident window of 128x64 samples of one reference picture
 of the first dirty column of its 4-row band. It replaces such a sample by the last clean column, as a decoder does at a subpicture
 boundary that is treated as a picture, and marks invalid any candidate that would still need a sample the window cannot give. A CU in the
 dirty area may reference any sample, so its command turns the clamp off. The encoder carries 16 units, one per 1080p60 session. Each unit
-runs one search at a time with C = 16 integer SAD columns (``SAD_COLUMNS`` in ``me_pkg``) and is built flat as one level.
+runs one search at a time with C = 12 integer SAD columns (``SAD_COLUMNS`` in ``me_pkg``) and is built flat as one level.
 
 The ports, commands, results and registers are specified in the interface specification.
 
 Units
 =====
 
-The cell counts are the architecture's estimates at C = 16. They will be replaced by the count of the first synthesis.
+The cell counts below come from the first synthesis at C = 12.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 52 14
+   :widths: 20 16 52 12
 
    * - Unit
-     - Module
+     - Instance
      - Function
-     - Estimated cells
+     - Cells
    * - Command and map control
-     - ``me_cmd``
+     - ``u_cmd``
      - Decodes commands, queues searches in order, passes map writes and swaps to the fetcher when the ordering rule allows
-     - 1,000
+     - 1,188
    * - Sequencer
-     - ``me_seq``
+     - ``u_seq``
      - Runs the phases and the search pattern, decides candidate validity, orders refill against window reads
-     - 2,000
+     - 3,350
    * - Reference fetcher
-     - ``me_fetch``
+     - ``u_fetch``
      - Owns the window banks and the map macros, reads one clamped 32-sample row span a cycle, keeps the 16 band extents of the window
-     - 3,000
+     - 5,143
    * - Source buffer
-     - ``me_src``
+     - ``u_src``
      - Writes source beats into the source macro and copies a full slot into the 16x16 CU register array
-     - 2,500
+     - 2,921
    * - Integer SAD array
-     - ``me_sad``
+     - ``u_sad``
      - C columns of 16 absolute differences and an adder tree each, one CU row a cycle
-     - 26,000
+     - 11,309
    * - Interpolator
-     - ``me_interp``
+     - ``u_interp``
      - 8-tap predictions for the half and quarter steps, 6-tap predictions of affine 4x4 subblocks
-     - 8,000
+     - 32,146
    * - Affine unit
-     - ``me_affine``
+     - ``u_affine``
      - Subblock MVs and footprint verdict, prediction cost, gradients, 48-bit normal equations, Q16.16 solve and update
-     - 9,000
+     - 47,391
    * - Cost and result
-     - ``me_cost``
+     - ``u_cost``
      - MV bits, cost, best-candidate compare and the result beats
-     - 1,500
+     - 4,347
    * - Register port and crossings
-     - ``me_regs``, ``me_cfg_core``
+     - ``u_regs``, ``u_cfg_core``
      - Register port on ``reg_clk``, configuration transfer and status snapshot across the clock domains
-     - 800
+     - 151 and 60
+   * - Ports and resets
+     - top level
+     - Refill and result skid buffers, reset synchronizers and glue
+     - 1,737
    * - Total
      -
      -
-     - 53,800
+     - 109,743
 
-SRAMs, clock gates and synchronizers are placed behind wrappers (``me_sram_256x64``, ``me_sram_128x64``, ``me_clock_gate``,
-``me_sync``, ``me_reset_sync``), and every valid/ready port has a two-entry skid buffer (``me_skid``). The SAD array sets the size, and C
-moves it most. The requirements accept C from 12 to 20 once trial synthesis gives the area, but only 12, 16 and 17 can be built (see
-`Group spans and the choice of C`_).
+The netlist holds 23,984 registers and takes 21,455 um2 with the macros. SRAMs, clock gates and synchronizers are placed behind
+wrappers (``me_sram_256x64``, ``me_sram_128x64``, ``me_clock_gate``, ``me_sync``, ``me_reset_sync``), and every valid/ready port has a
+two-entry skid buffer (``me_skid``).
+
+The plan was about 50,000 cells with C = 16. A trial synthesis at C = 16 gave 114,262 cells, because the interpolator and the affine
+unit came out at four and five times the architecture's estimates of 8,000 and 9,000 cells. C moves mainly the SAD array, and the
+requirements accept C from 12 to 20, so we took the smallest. At C = 12 the block has 109,743 cells, which is the nearest to the
+planned size that the choice of C allows. The RTL supports C = 12 and 16 only (see `Group spans and the choice of C`_).
 
 Cycle budget
 ============
 
 A search starts in the first cycle in which both of its command beats, all of its refill beats and all 32 of its source beats have been
 accepted, and the previous search's last result beat has been accepted at the result port. Its length ``cu_cycles`` counts from that
-cycle to the cycle of its own last result beat, both included, and must not exceed 8,192/C + 1,500 cycles. The phases run in order.
+cycle to the cycle of its own last result beat, both included, and must not exceed 8,192/C + 1,500 cycles, which is 2,182 at C = 12.
+The phases run in order. The budgets below are the plan's, and the measured column gives the longest phase seen in the workload run
+and the unit testbenches at C = 12.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 58 14
+   :widths: 12 56 12 12
 
    * - Phase
      - Work and derivation
-     - Cycles at C = 16
+     - Budget
+     - Measured
    * - Start
      - 32 source words are copied into the CU register array (copy done at most 38 cycles after it is asked for). The band-extent load
        runs beside it and reads at most four map words, because 16 consecutive bands touch at most four 5-band words.
-     - at most 40
+     - 40
+     - 36
    * - Integer
      - 16 raster rows times ceil(32/C) groups times 16 CU rows gives 256 ceil(32/C) span reads, one a cycle, and 12 more cycles drain
-       the read, clamp, adder and compare pipeline.
-     - exactly 524
+       the read, clamp, adder and compare pipeline. At C = 12 that is 256 x 3 + 12.
+     - exactly 780
+     - 780
    * - Fractional
-     - 8 half and 8 quarter candidates read 23 reference rows each, which is 368 reads. The other 32 cycles cover the pipeline and the
-       two compare steps.
-     - at most 400
+     - 8 half and 8 quarter candidates read at most 23 reference rows each, which is 368 reads. The other 32 cycles cover the pipeline
+       and the two compare steps.
+     - 400
+     - 390
    * - Affine
      - Up to 3 evaluations of at most 170 cycles and 2 solves with update of at most 140 cycles, 790 in all. Most of an evaluation is
        the 8-cycle verdict and 16 subblocks of at most 9 reference rows (144 reads), which leaves 18 cycles for the pipeline.
-     - at most 800
+     - 800
+     - 758
    * - Result
-     - Last compare and the two result beats.
-     - at most 10
+     - Last compare and the two result beats, without stalls at the result port.
+     - 10
+     - 4
 
-At C = 16 a search therefore takes at most 1,774 cycles against the bound of 2,012, a margin of 238 cycles (12%). The integer phase
-is the only part that depends on C. An RTL assertion holds it to its exact length, so that a pattern change cannot hide in the margin.
+The budgets add up to 2,030 cycles against the bound of 2,182, a margin of 152 cycles (7%). The integer phase is the only part that
+depends on C (524 cycles at C = 16), and an RTL assertion in ``me_seq`` holds it to its exact length, so that a pattern change cannot
+hide in the margin. In the affine phase an evaluation takes at most 159 cycles from its control points to its cost, and each solve with
+its update exactly 139.
 
 Refill is not part of a search. Its beats for the next search are taken only after the current search's last window read, which comes
 near the end of the affine phase, so the spacing of results is about one search plus the refill. A sliding window needs 64 beats (one
 16-column stripe) and a new window at the start of a CU row needs 512. With a fetch engine that delivers a beat every cycle, a CU row of
-120 CUs averages at most about (119 x (1,774 + 64) + (1,774 + 512)) / 120 = 1,842 cycles per CU. 1080p60 at 1.125 GHz allows
+120 CUs averages at most about (119 x (2,030 + 64) + (2,030 + 512)) / 120 = 2,098 cycles per CU. 1080p60 at 1.125 GHz allows
 1,125 MHz / (60 x 120 x 68 CUs), about 2,298 cycles, because 1080 rows are coded as 68 CU rows.
+
+The workload run of the testbench (24 CUs of one CU row) measures these figures at C = 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - ``cu_cycles``, longest search
+     - 1,993
+     - 2,182
+   * - ``cu_interval``, mean spacing of results
+     - 1,678
+     - 2,298
+   * - ``cu_latency``, longest from the first command beat to the last result beat
+     - 7,275
+     - none
+
+The phases are counted inside the sequencer and ``cu_cycles`` at the ports, so ``cu_cycles`` lies above the sum of the measured phases
+(1,968). ``cu_latency`` includes the time a search waits behind earlier ones and has no limit.
 
 Group spans and the choice of C
 -------------------------------
@@ -187,8 +226,9 @@ C = 18 the first group fails in the same way. The table gives the integer phase 
      - 0, 17, 31
      - yes
 
-The bound is rounded down to whole cycles. If the first synthesis asks for a C other than 16, it must be 12 or 17. A count that wants
-more columns than 17 corrects the planned size instead.
+The bound is rounded down to whole cycles. C = 17 fits the spans too, but the RTL supports only C = 12 and 16. At C = 17 a raster row
+has a group of 17 candidates, and the cost unit forms one rate term a cycle, so it cannot finish 17 candidates in the 16 cycles of a
+group.
 
 Memories
 ========
@@ -257,7 +297,9 @@ Reference access and validity
 =============================
 
 Samples are 8-bit unsigned. MVs are in 1/16 sample, two's complement, and ``>>>`` is an arithmetic (floor) shift. The window covers
-columns X0 to X0 + 127 and rows Y0 to Y0 + 63, with X0 = 8 win_x and Y0 = 4 win_y from the command. Both may be negative.
+columns X0 to X0 + 127 and rows Y0 to Y0 + 63, with X0 = 8 win_x and Y0 = 4 win_y from the command. Both may be negative. The RTL keeps
+sample coordinates (x_start, L, T, X0, Y0, the window bounds and candidate positions) as 16-bit signed numbers. The host keeps the window
+within 1,024 samples of the CU and the start MV below 16,384 (see the interface specification, SEARCH), so none of them can wrap.
 
 With the clamp on, the sample used for reference position (x, y) is window(min(x, F(y) - 1), y), where F(y) is the active map's
 extent of band b(y) for the search's ref_idx. With the clamp off it is window(x, y).
@@ -271,8 +313,9 @@ the other side of the window.
 
 Validity is a bit of its own ahead of the cost in every compare, never a saturated cost. An invalid candidate never wins.
 
-The fetcher clamps a whole span at once. Samples of the span at or right of F take the value of column F - 1. A span that lies wholly at
-or right of F reads the word that holds column F - 1 instead of its own, and every sample takes that column's value.
+The fetcher clamps a whole span at once and returns it 4 cycles after the request. Samples of the span at or right of F take the value of
+column F - 1. A span that lies wholly at or right of F reads the word that holds column F - 1 instead of its own, and every sample takes
+that column's value.
 
 Example. Take X0 = 512, Y0 = 256, the clamp on, and a band with F = 600 (clean columns up to 599).
 
@@ -297,9 +340,10 @@ Candidate (c, r), c = 0 to 31 and r = 0 to 15, sits at (L + c, T + r). Its index
 (16 (L + c - cu_x), 16 (T + r - cu_y)). Its footprint is rows T + r to T + r + 15 and columns L + c to L + c + 15, and its SAD is the sum
 over i, j = 0 to 15 of \|src[i][j] - ref(L + c + j, T + r + i)\| with the clamp above.
 
-Example. A CU at cu_x = 64 with start_mv_x = 48 (3 samples) has x_start = 67 and L = 8 floor(55/8) = 48. The candidates cover columns 48
-to 79, which is 19 columns left and 12 right of x_start. At C = 16 group 0 reads the span at word 6 (columns 48 to 79) and group 1 the span
-at word 8 (columns 64 to 95). For x_start = 5 the floor matters: (5 - 12) / 8 = -0.875 gives L = -8.
+Example. A CU at cu_x = 64 with start_mv_x = 48 (3 samples) has x_start = 67 and L = 8 floor(55/8) = 48. The candidates cover columns 48 to
+79, which is 19 columns left and 12 right of x_start. At C = 12 group 0 (candidates 0 to 11) reads the span at word 6 (columns 48 to 79),
+group 1 (candidates 12 to 23, which need columns 60 to 86) the span at word 7 (columns 56 to 87), and group 2 (candidates 24 to 31) the
+span at word 9 (columns 72 to 103). For x_start = 5 the floor matters, because (5 - 12) / 8 = -0.875 gives L = -8.
 
 The hardware walks raster row r, then group g = 0 to ceil(32/C) - 1 (candidates gC to min(gC + C, 32) - 1), then CU row i = 0 to 15, one
 cycle each. In each cycle it reads the span that starts at word (L + 8 floor(gC/8)) >>> 3 of window row T + r + i.
@@ -367,8 +411,9 @@ phases 0, 4, 8 and 12 of the 8-tap table.
      - 0, 1, -5, 17, 58, -10, 4, -1
 
 The footprint is columns xi - 3 to xi + 19 if fx is not 0, else xi to xi + 15, and rows yi - 3 to yi + 19 if fy is not 0, else yi to
-yi + 15. SAD and cost are formed as for integer candidates. Every candidate reads 23 reference rows whatever its fy, so the timing does
-not depend on the data. Its 23 columns always fit one span, because (xi - 3) mod 8 + 22 is at most 29.
+yi + 15. SAD and cost are formed as for integer candidates. A candidate reads one span a cycle for each of its footprint rows, 23 rows
+when fy is not 0 and only its 16 rows when fy = 0, so the length of the phase depends on the MVs (at most 400 cycles). The 23 columns
+always fit one span, because (xi - 3) mod 8 + 22 is at most 29.
 
 Affine search
 =============
@@ -447,8 +492,16 @@ invalid. An invalid set is not predicted and ends the loop with end reason 1.
 
 The verdict for all 16 subblocks must be ready at most 8 cycles after the set's control points are registered in ``me_affine``. For the
 first set that is the start of the affine phase, and for a later set the end of its update. ``me_affine`` derives four subblocks a cycle
-and checks them against its own copy of the 16 band extents, so it does not compete with the fetcher for the extent cache. An RTL
-assertion in ``me_affine`` checks the 8 cycles.
+and checks them against its own copy of the 16 band extents, so it does not compete with the fetcher for the extent cache. Its verdict
+comes exactly 8 cycles after the control points, and an RTL assertion in ``me_affine`` checks the bound.
+
+The verdict works on 16-bit positions relative to the window, so it is exact. The subblock positions that ``me_affine`` hands to the
+sequencer for the prediction (``sb_xi``, ``sb_yi``) are 14-bit signed, though, and control points near the 18-bit clip can put a
+subblock as far right as column 12,298 (cu_x = 4,095). A column at or beyond 8,192 wraps to one at or left of -4,086, which the host rule
+puts left of every window. With the clamp off the set is invalid, as it is with exact arithmetic, and a row that large fails the verdict
+in either case. With the clamp on, such a set passes the verdict when F - 1 lies inside the window, and the exact prediction takes every
+sample of the subblock from column F - 1. The fetcher gets the wrapped column instead, which lies left of F, so it does not clamp, and
+the affine cost differs from the model's. This case is still open (see the design review, finding 17).
 
 Cost and best set
 -----------------
@@ -547,9 +600,11 @@ Configuration
 -------------
 
 CONTROL holds enable, frac_enable and affine_cap in the ``reg_clk`` domain. The core keeps an active copy of these 4 bits, which it uses,
-and a staging register, which the crossing loads. It moves the staging register into the active copy only in a cycle in which no search
-is in progress, and every search that starts later uses the new value. enable = 0 holds cmd_ready at 0 but lets accepted commands run.
-frac_enable = 0 skips the fractional steps, so the integer best is the translational result. affine_cap limits the evaluations.
+and a staging register, which the crossing loads. It moves the staging register into the active copy only in a cycle in which no search is
+in progress, and every search that starts later uses the new value. The sequencer always spends at least one cycle idle between two
+searches, so a value that reaches the staging register during a search is applied before the next one starts. enable = 0 holds cmd_ready at
+0 but lets accepted commands run. frac_enable = 0 skips the fractional steps, so the integer best is the translational result. affine_cap
+limits the evaluations.
 
 The 4 bits cross from ``reg_clk`` to ``clk`` with a four-phase handshake:
 
@@ -600,7 +655,7 @@ Size
 ----
 
 The outline is a rectangle 1.6 times as wide as tall, sized for 53% utilisation, that is, standard cells (with scan flops) plus macros
-over the core area. The first synthesis will replace the cell area below.
+over the core area. The cell area is that of the first synthesis at C = 12 once its flops are replaced by scan flops.
 
 .. list-table::
    :header-rows: 1
@@ -612,34 +667,40 @@ over the core area. The first synthesis will replace the cell area below.
      - 4,213.4 um2
    * - One ``fakeram7_128x64`` at 16.72 x 21.6 um
      - 361.2 um2
-   * - 53,800 cells at a mean of 0.12 um2
-     - 6,456 um2
+   * - 109,743 cells, 23,984 of them scan flops
+     - 18,732.0 um2
    * - Cells and macros
-     - 11,031 um2
+     - 23,306.6 um2
    * - Core at 53%
-     - 20,812 um2, about 182.5 x 114.0 um
+     - 43,975 um2
+   * - Core rounded to whole sites and rows
+     - 265.3 x 166.1 um, 44,053 um2
 
-The mean cell area comes from the library. ASAP7 rows are 0.27 um high, a scan flop (``SDFHx1``) takes 0.36 um2, a full adder 0.20 um2
-and a two-input NAND 0.06 um2, and about one cell in five is a flop. The macros take 22% of the core.
+The plan assumed a mean of 0.12 um2 a cell with about one flop in five cells. The netlist has 22% flops, each a scan flop (``SDFHx1``)
+of 0.36 um2, and averages 0.171 um2 a cell. The macros take 10% of the core. Counting the tap cells as well, the
+floorplan check measures 53.2%.
 
 Macros
 ------
 
-The kit's macros have every signal pin on their west edge (M4) in R0, and supply stripes on M4 across their full width. We place the
-six 256x64 macros along the north edge in three back-to-back pairs, one of each pair mirrored (MY), so that every pin edge faces an open
-channel into the core. The outer pin edge of the corner pair keeps a channel along the west edge. The map pair sits at the northwest
-corner, and the four window banks stand east of it under the refill pins. Six macros take 100.3 um of the 182.5 um width, which
-leaves about 80 um for the channels and the east end of the row. The macro row is 42.0 um deep, a little over a third of the height.
+The kit's macros have every signal pin on their west edge (M4) in R0, and supply stripes on M4 across their full width. We place the six
+256x64 macros along the north edge in three back-to-back pairs, one of each pair mirrored (MY), so that every pin edge faces a 16 um
+channel into the core. Each channel is kept at half density by a partial placement blockage, so the placer leaves room for the pin wiring.
+The map pair sits at the northwest corner (x = 18.1 to 51.5 um in die coordinates), and the four window banks stand east of it under the
+refill pins (x = 67.5 to 100.9 um and 116.9 to 150.4 um). The outer pin edge of the map pair keeps its channel along the west edge. The
+macro row is 42.0 um deep, a quarter of the core height, and leaves about 100 um free at the east end.
 
 The fetcher's read registers and clamp stage sit directly under the window banks, and the SAD columns spread beneath them across the same
 width. Each column gets the one registered span and the CU register array beside it. Every window sample fans out to all C columns, so
 the span is registered once near the banks and copied per group of columns. The interpolator and the affine unit sit south and east of
 the array, and the cost compare and the result registers at the east edge. The source buffer macro sits on the west edge below the map
-macros, next to the source pins, with its pins facing the core. The command decoder and the sequencer are on the west side, and the
-register port with its synchronizers is at the southwest corner.
+macros (y = 96.6 to 118.2 um), next to the source pins, mirrored so that its pins face the core. The command decoder and the sequencer
+are on the west side, and the register port with its synchronizers is at the southwest corner.
 
 Pins
 ----
+
+Pin ranges are measured along the die edge from its south or west end.
 
 .. list-table::
    :header-rows: 1
@@ -651,30 +712,36 @@ Pins
    * - Window refill
      - ``refill_*``
      - 130
-     - North, above the window banks
+     - North, 67.5 to 150.4 um, above the window banks
    * - Commands
      - ``cmd_*``
      - 130
-     - West, upper half
+     - West, 122.2 to 167.3 um
    * - Source samples
      - ``src_*``
      - 66
-     - West, middle
+     - West, 92.6 to 122.2 um
    * - Results
      - ``res_*``
      - 130
-     - East
+     - East, full height
    * - Register port, clocks and resets
      - ``reg_*``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``
      - 75
-     - Southwest corner, west edge bottom and south edge left
+     - Southwest corner, west 3.1 to 42.6 um and south 3.1 to 67.4 um
    * - Scan
      - ``scan_*``
      - 33
-     - South, west half
+     - South, 67.4 to 134.7 um
 
-The west edge carries the most, 196 functional pins on 114 um, about 0.58 um a pin. The refill pins need about 0.6 um a pin over the
-window banks. Signals route on M1 to M7.
+The commands and source samples put 196 pins on 74.7 um of the west edge, about 0.38 um a pin, and the refill pins get about 0.64 um a
+pin over the window banks. Signals route on M1 to M7.
+
+Placement
+---------
+
+The placement stage of the flow, timed at SS with ideal clocks, ends with a WNS of +15 ps and a TNS of 0. Paths that start or end at a
+macro rest on its typical-only timing model, so their slacks are estimates.
 
 Clocking and scan
 =================
@@ -702,27 +769,30 @@ takes scan_en on its test-enable pin.
 Clock tree
 ----------
 
-The clock enters at the southwest corner, where the encoder's clock spine ends. The centre of the register mass is about 148 um of
-Manhattan distance from there (91 + 57 um), and the northeast corner about 297 um. The core clock must reach every sink with at most
-350 ps of insertion delay and at most 80 ps of skew at every corner, to balance with the other fifteen units. We budget about 60 ps for
-the run from the pin to the centre and about 260 ps for the tree below it at SS, 320 ps in all, which leaves 30 ps.
+The clock enters at the southwest corner, where the encoder's clock spine ends. The centre of the core is about 216 um of Manhattan
+distance from there (133 + 83 um), and the northeast corner about 431 um. The core clock must reach every sink with at most 350 ps of
+insertion delay and at most 80 ps of skew at every corner, to balance with the other fifteen units. The plan budgeted about 60 ps for the
+run from the pin to the centre and about 260 ps for the tree below it at SS, 320 ps in all, for a core of 182.5 x 114.0 um.
 
 The sign-off tool's notes on ASAP7 give about 300 ps of tree in LVT and 260 ps in SLVT for a 52,000-cell block with clock wires on M5, so
 our budget needs the faster cells where LVT runs long. Clock buffers and clock gates are therefore LVT or SLVT (about 1% of cells), and
 clock wires are estimated on M5 instead of the platform's default resistance. The tree builder balances gated and free branches together
-with a skew bound. A hand-built trunk is used only if all its gated nets are listed and the free branches are padded, because a trunk
-over unlisted gated nets left 84 ps of skew in those notes. The SRAM clock pins hang on the register tree, not on a separate macro tree
-that would clock them early. Registers on port paths sit near the mean clock arrival, because sign-off checks the port registers
-against it. The insertion and skew are measured by our own script at SS, TT and FF after the first clock tree, and again on the
-recovered database.
+with a skew bound. A hand-built trunk is used only if all its gated nets are listed and the free branches are padded, because a trunk over
+unlisted gated nets left 84 ps of skew in those notes. The SRAM clock pins hang on the register tree, not on a separate macro tree that
+would clock them early. Registers on port paths sit near the mean clock arrival, because sign-off checks the port registers against it. The
+insertion and skew are measured by our own script at SS, TT and FF after the first clock tree, and again on the recovered database.
+
+The core as built is larger. At the plan's rate of about 56 ps for 148 um, the run to its centre takes about 82 ps, which leaves 8 ps over
+a 260 ps tree. That tree figure is for a 52,000-cell block, and ours has twice the cells, so the insertion delay is the tightest clock
+target.
 
 Scan
 ----
 
 Full scan runs in 16 chains, stitched by location after the first global placement. A chain holds flops of one clock only, so the
 ``reg_clk`` flops form their own chain, and no chain ends on a synchronizer's first stage. The ``clk`` chains are balanced to within one
-flop, and the ``reg_clk`` chain is no longer than they are. At the estimated 10,000 ``clk`` flops, the 15 ``clk`` chains hold about
-670 each.
+flop, and the ``reg_clk`` chain is no longer than they are. With the 23,984 flops of the synthesis, nearly all on ``clk``, the 15
+``clk`` chains hold about 1,600 each.
 
 Power grid and IR drop
 ======================
@@ -744,6 +814,6 @@ must still hold afterwards, and the ECO has its own sign-off configuration with 
 Hierarchy
 =========
 
-niltava_me is built flat, as one level. At about 50,000 cells and seven macros it fits one flat ASAP7 run and one sign-off run, and a
-partition would only add views, budgets and flat-timing work. Sign-off times the flat layout directly, so the project has no flat-timing
+niltava_me is built flat, as one level. At about 110,000 cells and seven macros it still fits one flat ASAP7 run and one sign-off run, and
+a partition would only add views, budgets and flat-timing work. Sign-off times the flat layout directly, so the project has no flat-timing
 script.

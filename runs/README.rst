@@ -1,0 +1,43 @@
+Runs
+====
+
+One row a run of the flow that decided something. Slacks are at SS in ns of the 889 ps clock, with the
+clocks ideal until a clock tree exists. "Area" is the standard-cell area of the synthesised netlist, without
+the seven macros (4,574.6 um2). Each run names the commit it was made from and its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - trial_c16
+     - 49016f7
+     - placement
+     - 0 (+15.9)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 114,262
+     - 22,164
+     - `trial_synthesis <trial_synthesis.rst>`_
+   * - trial_c12
+     - 30015ba
+     - placement
+     - 0 (+15.4)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 109,743
+     - 21,455
+     - `trial_synthesis <trial_synthesis.rst>`_
