@@ -303,13 +303,13 @@ module me_affine
     end
   end
 
-  verdict_latency: assert property (@(posedge clk) disable iff (rst) verdict_done |-> budget_cycles < 8'd8)
+  verdict_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0) verdict_done |-> budget_cycles < 8'd8)
     else $error("affine verdict later than 8 cycles after the control points");
-  evaluation_budget: assert property (@(posedge clk) disable iff (rst) cost_valid |-> budget_cycles < 8'd170)
+  evaluation_budget: assert property (@(posedge clk) disable iff (rst !== 1'b0) cost_valid |-> budget_cycles < 8'd170)
     else $error("affine evaluation over 170 cycles");
-  solve_budget: assert property (@(posedge clk) disable iff (rst) set_start & (evals != 2'd1) |-> budget_cycles < 8'd140)
+  solve_budget: assert property (@(posedge clk) disable iff (rst !== 1'b0) set_start & (evals != 2'd1) |-> budget_cycles < 8'd140)
     else $error("affine solve and update over 140 cycles");
-  row_order: assert property (@(posedge clk) disable iff (rst) pred_valid |-> (state == PREDICT) & ({pred_sb, pred_row} == beats[5:0]))
+  row_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) pred_valid |-> (state == PREDICT) & ({pred_sb, pred_row} == beats[5:0]))
     else $error("prediction row out of order");
 
 endmodule

@@ -178,22 +178,35 @@ module me_affine_mv (
     end
   end
 
+  mv_parts_t mv_x [4];
+  mv_parts_t mv_y [4];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      mv_x[s] = round_clip(sum_x[s]);
+      mv_y[s] = round_clip(sum_y[s]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     pos_row <= sum_row;
     for (int s = 0; s < 4; s++) begin
-      mv_parts_t mv_x;
-      mv_parts_t mv_y;
-      mv_x = round_clip(sum_x[s]);
-      mv_y = round_clip(sum_y[s]);
-      rel_x[s] <= col_rel[s] + $signed(mv_x.whole) + 16'(mv_x.carry);
-      rel_y[s] <= row_rel[sum_row] + $signed(mv_y.whole) + 16'(mv_y.carry);
-      frac_x[s] <= mv_x.frac != 4'd0;
-      frac_y[s] <= mv_y.frac != 4'd0;
-      if (sum_valid) begin
-        sb_xi[14*{sum_row, 2'(s)} +: 14] <= 14'(16'(col_base[s]) + $signed(mv_x.whole) + 16'(mv_x.carry));
-        sb_yi[14*{sum_row, 2'(s)} +: 14] <= 14'(16'(row_base[sum_row]) + $signed(mv_y.whole) + 16'(mv_y.carry));
-        sb_fx[4*{sum_row, 2'(s)} +: 4] <= mv_x.frac;
-        sb_fy[4*{sum_row, 2'(s)} +: 4] <= mv_y.frac;
+      rel_x[s] <= col_rel[s] + mv_x[s].whole + 16'(mv_x[s].carry);
+      rel_y[s] <= row_rel[sum_row] + mv_y[s].whole + 16'(mv_y[s].carry);
+      frac_x[s] <= mv_x[s].frac != 4'd0;
+      frac_y[s] <= mv_y[s].frac != 4'd0;
+    end
+  end
+
+  // Each subblock gets its own write enable. A write through a variable part-select kept only
+  // entry 0 in one front end's reading.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 16; n++) begin
+      if (sum_valid & (sum_row == 2'(n / 4))) begin
+        sb_xi[14*n +: 14] <= 14'(16'(col_base[n % 4]) + mv_x[n % 4].whole + 16'(mv_x[n % 4].carry));
+        sb_yi[14*n +: 14] <= 14'(16'(row_base[n / 4]) + mv_y[n % 4].whole + 16'(mv_y[n % 4].carry));
+        sb_fx[4*n +: 4] <= mv_x[n % 4].frac;
+        sb_fy[4*n +: 4] <= mv_y[n % 4].frac;
       end
     end
   end

@@ -255,16 +255,6 @@ module me_affine_solve (
     .gclk        (sclk)
   );
 
-  // Working registers
-  logic signed [39:0] entry [ENTRIES];
-  logic signed [57:0] sum [3];
-  logic signed [31:0] factor [7];
-
-  // The pivot is final at least a cycle before its test, so the test reads it a cycle ahead
-  always_ff @(posedge sclk) begin
-    pivot_bad <= entry[{next_check[1:0], 2'b00} + 5'({3'b000, next_check[1:0]})] <= 40'sd0;
-  end
-
   // Scale: s = max(0, bitlen(m) - 24), where m is the largest |A| or |B|. |A[k][l]| never exceeds
   // the larger of A[k][k] and A[l][l], so the diagonal and B are enough.
   logic [35:0]        magnitudes;
@@ -273,6 +263,7 @@ module me_affine_solve (
   logic signed [39:0] scaled;
 
   logic [ENTRIES-1:0] scale_mask;
+  logic [15:0][35:0]  acc_padded;
 
   assign scale_step = 4'(tick - 7'd1);
   assign scale_mask = (busy & (tick >= 7'd1) & (tick < 7'd15)) ? scale_dest(scale_step) : '0;
@@ -300,15 +291,18 @@ module me_affine_solve (
     end
   end
 
+  // Padded to 16 words, so that every scale step reads a defined word
+  assign acc_padded = {72'd0, acc};
+
   // rnd_shift(v, s) = (v + 2^(s-1) - (v < 0)) >>> s for s > 0
   always_comb begin
     logic signed [35:0] value;
     logic signed [36:0] rounded;
-    value = $signed(acc[scale_source(scale_step)]);
+    value = $signed(acc_padded[scale_source(scale_step)]);
     if (scale == 4'd0) begin
       rounded = 37'(value);
     end else begin
-      rounded = 37'(value) + (37'sd1 <<< (scale - 4'd1)) - 37'(value < 0);
+      rounded = 37'(value) + (37'sd1 <<< (scale - 4'd1)) - $signed({36'd0, value[35]});
     end
     scaled = 40'(rounded >>> scale);
   end
@@ -349,17 +343,83 @@ module me_affine_solve (
     end
   end
 
+  // Working registers and the divider result
+  logic signed [39:0] entry [ENTRIES];
+  logic signed [57:0] sum [3];
+  logic signed [31:0] factor [7];
+  logic [2:0]         div_dest;
+  logic               div_finish;
+  logic signed [31:0] quotient;
+
+  // Operand reads by compare. An index past the last entry then reads 0 in every tool, where an
+  // indexed read would give whatever value each tool picks.
+  logic signed [39:0] check_pivot;
+  logic signed [39:0] fetch_x;
+  logic signed [31:0] fetch_k;
+  logic signed [57:0] high_operand;
+  logic signed [57:0] div_operand;
+  logic signed [39:0] div_pivot;
+  logic               div_scaled;
+
+  always_comb begin
+    check_pivot = '0;
+    fetch_x = '0;
+    high_operand = '0;
+    div_operand = '0;
+    div_pivot = '0;
+    div_scaled = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if ({next_check[1:0], 2'b00} + {3'b000, next_check[1:0]} == 5'(e)) begin
+        check_pivot = entry[e];
+      end
+      if (mul_fetch.x == 5'(e)) begin
+        fetch_x = entry[e];
+      end
+      if (high_from == 5'(e)) begin
+        high_operand = {{18{entry[e][39]}}, entry[e]};
+      end
+      if (div_fetch.num == 5'(e)) begin
+        div_operand = {{18{entry[e][39]}}, entry[e]};
+        div_scaled = scale_mask[e];
+      end
+      if ({div_fetch.pivot, 2'b00} + {3'b000, div_fetch.pivot} == 5'(e)) begin
+        div_pivot = entry[e];
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (high_from == T0 + 5'(k)) begin
+        high_operand = sum[k];
+      end
+      if (div_fetch.num == T0 + 5'(k)) begin
+        div_operand = sum[k];
+      end
+    end
+  end
+
+  always_comb begin
+    fetch_k = '0;
+    for (int f = 0; f < 7; f++) begin
+      if (mul_fetch.factor == 3'(f)) begin
+        fetch_k = factor[f];
+      end
+    end
+    if (div_finish & (div_dest == mul_fetch.factor)) begin
+      fetch_k = quotient;
+    end
+  end
+
+  // The pivot is final at least a cycle before its test, so the test reads it a cycle ahead
+  always_ff @(posedge sclk) begin
+    pivot_bad <= check_pivot <= 40'sd0;
+  end
+
   // rnd_shift(x k, 16) = sign(x k) ((|x| |k| + 2^15) >> 16), where the low 16 bits of |k| give
   // the rounded carry into the high ones.
   always_ff @(posedge sclk) begin
     if (mul_fetch.issue) begin
-      logic signed [31:0] k;
-      logic signed [39:0] x;
-      k = (div_finish & (div_dest == mul_fetch.factor)) ? quotient : factor[mul_fetch.factor];
-      x = entry[mul_fetch.x];
-      mul_x <= x[39] ? 40'(-x) : 40'(x);
-      mul_k <= k[31] ? 32'(-k) : 32'(k);
-      mul_negative <= x[39] ^ k[31];
+      mul_x <= fetch_x[39] ? 40'(-fetch_x) : 40'(fetch_x);
+      mul_k <= fetch_k[31] ? 32'(-fetch_k) : 32'(fetch_k);
+      mul_negative <= fetch_x[39] ^ fetch_k[31];
     end
     if (now_issue) begin
       for (int j = 0; j < 4; j++) begin
@@ -371,11 +431,7 @@ module me_affine_solve (
       partial <= 40'((56'(piece[0]) + (56'(piece[1]) << 8) + 56'd32768) >> 16);
       product <= 56'(piece[2]) + (56'(piece[3]) << 8);
       sub_negative <= piece_negative;
-      if (high_from >= T0) begin
-        minuend <= sum[2'(high_from - T0)];
-      end else begin
-        minuend <= 58'(entry[high_from]);
-      end
+      minuend <= high_operand;
     end
   end
 
@@ -400,9 +456,6 @@ module me_affine_solve (
 
   // Divider. The dividend is fetched in the cycle before issue, from the product or scaled value
   // that is being written then if it is the one.
-  logic [2:0]         div_dest;
-  logic               div_finish;
-  logic signed [31:0] quotient;
   logic signed [57:0] div_num;
   logic [39:0]        div_den;
   logic [43:0]        div_den_3;
@@ -411,15 +464,13 @@ module me_affine_solve (
     if (div_fetch.issue) begin
       if (sub_issue & (sub_dest == div_fetch.num)) begin
         div_num <= mul_result;
-      end else if ((div_fetch.num < T0) && scale_mask[div_fetch.num]) begin
-        div_num <= 58'(scaled);
-      end else if (div_fetch.num >= T0) begin
-        div_num <= sum[2'(div_fetch.num - T0)];
+      end else if (div_scaled) begin
+        div_num <= {{18{scaled[39]}}, scaled};
       end else begin
-        div_num <= 58'(entry[div_fetch.num]);
+        div_num <= div_operand;
       end
-      div_den <= entry[{div_fetch.pivot, 2'b00} + 5'({3'b000, div_fetch.pivot})];
-      div_den_3 <= 44'(entry[{div_fetch.pivot, 2'b00} + 5'({3'b000, div_fetch.pivot})]) * 44'd3;
+      div_den <= div_pivot;
+      div_den_3 <= {{4{div_pivot[39]}}, div_pivot} * 44'd3;
       div_dest <= div_fetch.dest;
     end
   end
@@ -469,7 +520,7 @@ module me_affine_solve (
     total[3] = 37'(factor[Q1]) + (37'(factor[Q3]) <<< 4);
     if (div_finish & (div_dest == Q0)) begin
       for (int k = 0; k < 4; k++) begin
-        delta[k] <= 26'((total[k] + 37'sd1024 - 37'(total[k] < 0)) >>> 11);
+        delta[k] <= 26'((total[k] + 37'sd1024 - $signed({36'd0, total[k][36]})) >>> 11);
       end
     end
   end
