@@ -172,7 +172,7 @@ its status gives what the bench reports on it.
        the bench reports a_cost 22,214 where the model expects 21,455. Only control points more than 4,000 samples right of the CU
        reach the case.
      - minor
-     - Open. Widening ``sb_xi`` and ``sb_yi`` to 16 bits, as the other sample coordinates are, removes it (specification, Affine
-       search). With the clamp off a wrapped set is invalid, as with exact arithmetic.
-     - Bench run affine on a one-search case with the failing values, built outside the committed cases.
-     - fails
+     - ``sb_xi`` and ``sb_yi`` are 16 bits wide, as the other sample coordinates are (specification, Affine search).
+     - Bench run clamp, whose search at cu_x = 1,900 with cp0 = cp1 = (131,071, 0), the clamp on and F = 1,950 fails on the 14-bit
+       RTL (result beat 21) and passes on the 16-bit one.
+     - passes

@@ -496,12 +496,10 @@ and checks them against its own copy of the 16 band extents, so it does not comp
 comes exactly 8 cycles after the control points, and an RTL assertion in ``me_affine`` checks the bound.
 
 The verdict works on 16-bit positions relative to the window, so it is exact. The subblock positions that ``me_affine`` hands to the
-sequencer for the prediction (``sb_xi``, ``sb_yi``) are 14-bit signed, though, and control points near the 18-bit clip can put a
-subblock as far right as column 12,298 (cu_x = 4,095). A column at or beyond 8,192 wraps to one at or left of -4,086, which the host rule
-puts left of every window. With the clamp off the set is invalid, as it is with exact arithmetic, and a row that large fails the verdict
-in either case. With the clamp on, such a set passes the verdict when F - 1 lies inside the window, and the exact prediction takes every
-sample of the subblock from column F - 1. The fetcher gets the wrapped column instead, which lies left of F, so it does not clamp, and
-the affine cost differs from the model's. This case is still open (see the design review, finding 17).
+sequencer for the prediction (``sb_xi``, ``sb_yi``) are 16-bit signed too. Control points near the 18-bit clip can put a subblock as far
+right as column 12,298 (cu_x = 4,095), and with the clamp on such a set is valid whenever F - 1 lies inside the window. Every sample of
+the subblock then comes from column F - 1. An earlier 14-bit version of these positions wrapped there, so the fetcher did not clamp and
+the affine cost differed from the model's; the clamp case keeps a search with cp0 = cp1 = (131,071, 0) to hold this.
 
 Cost and best set
 -----------------

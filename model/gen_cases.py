@@ -417,6 +417,10 @@ def case_clamp(scene):
     affine_clean = add(576, 128, [600] * 16, 1, (584, 128), lambda_=20, affine_limit=2, start_mv_x=16 * 8,
                        mvp_x=128, cp0_x=16 * 8 + 6, cp0_y=3, cp1_x=16 * 8 + 6, cp1_y=3)
 
+    # Affine positions beyond column 8191 under the clamp: every sample comes from column F - 1
+    far_affine = add(1900, 512, [1950] * 16, 1, (1900, 512), lambda_=20, affine_limit=1,
+                     cp0_x=(1 << 17) - 1, cp1_x=(1 << 17) - 1)
+
     # Nothing valid
     nothing = add_directed(case, picture, new_window_search(1000, 256, clamp=1, **common), [0] * 16,
                            source=picture[256:272, 1000:1016])
@@ -447,6 +451,8 @@ def case_clamp(scene):
     first = t[affine_clean].affine.trace[0]
     case.require('affine footprint across the clean boundary is valid',
                  first.valid and first.kinds and t[affine_clean].affine.valid)
+    case.require('affine positions beyond column 8191 with the clamp on',
+                 t[far_affine].affine.valid and t[far_affine].search.clamp == 1)
     case.require('result with no valid candidate',
                  not t[nothing].translational.valid and not t[nothing].affine.valid)
     return case

@@ -35,8 +35,8 @@ module me_affine
 
   // Subblock positions of the set to predict
   output logic                sb_req,
-  output logic [223:0]        sb_xi,
-  output logic [223:0]        sb_yi,
+  output logic [255:0]        sb_xi,
+  output logic [255:0]        sb_yi,
   output logic [63:0]         sb_fx,
   output logic [63:0]         sb_fy,
 

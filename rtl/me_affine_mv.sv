@@ -24,8 +24,8 @@ module me_affine_mv (
 
   output logic                verdict_done,
   output logic                verdict_ok,
-  output logic [223:0]        sb_xi,
-  output logic [223:0]        sb_yi,
+  output logic [255:0]        sb_xi,
+  output logic [255:0]        sb_yi,
   output logic [63:0]         sb_fx,
   output logic [63:0]         sb_fy
 );
@@ -203,8 +203,8 @@ module me_affine_mv (
   always_ff @(posedge clk) begin
     for (int n = 0; n < 16; n++) begin
       if (sum_valid & (sum_row == 2'(n / 4))) begin
-        sb_xi[14*n +: 14] <= 14'(16'(col_base[n % 4]) + mv_x[n % 4].whole + 16'(mv_x[n % 4].carry));
-        sb_yi[14*n +: 14] <= 14'(16'(row_base[n / 4]) + mv_y[n % 4].whole + 16'(mv_y[n % 4].carry));
+        sb_xi[16*n +: 16] <= 16'(col_base[n % 4]) + mv_x[n % 4].whole + 16'(mv_x[n % 4].carry);
+        sb_yi[16*n +: 16] <= 16'(row_base[n / 4]) + mv_y[n % 4].whole + 16'(mv_y[n % 4].carry);
         sb_fx[4*n +: 4] <= mv_x[n % 4].frac;
         sb_fy[4*n +: 4] <= mv_y[n % 4].frac;
       end

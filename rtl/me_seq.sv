@@ -84,8 +84,8 @@ module me_seq
   output logic signed [MV_BITS-1:0] cp1_x,
   output logic signed [MV_BITS-1:0] cp1_y,
   input  logic                      sb_req,
-  input  logic [16*14-1:0]          sb_xi,
-  input  logic [16*14-1:0]          sb_yi,
+  input  logic [16*16-1:0]          sb_xi,
+  input  logic [16*16-1:0]          sb_yi,
   input  logic [63:0]               sb_fx,
   input  logic [63:0]               sb_fy,
   input  logic                      aff_done
@@ -604,13 +604,13 @@ module me_seq
   logic signed [P-1:0] sb_row;
   logic [3:0]          sb_fx_q;
   logic [3:0]          sb_fy_q;
-  logic signed [13:0]  sb_xi_pick;
-  logic signed [13:0]  sb_yi_pick;
+  logic signed [15:0]  sb_xi_pick;
+  logic signed [15:0]  sb_yi_pick;
 
   assign sb_load = (state == AFFINE) & sb_req & ~aff_served & ~sb_next[4] & (~sb_active | (aff_m == 4'd8));
   assign aff_issue = sb_active;
-  assign sb_xi_pick = sb_xi[14*sb_next[3:0] +: 14];
-  assign sb_yi_pick = sb_yi[14*sb_next[3:0] +: 14];
+  assign sb_xi_pick = sb_xi[16*sb_next[3:0] +: 16];
+  assign sb_yi_pick = sb_yi[16*sb_next[3:0] +: 16];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -250,8 +250,8 @@ module niltava_me (
   logic signed [17:0]     cp1_x;
   logic signed [17:0]     cp1_y;
   logic                   sb_req;
-  logic [16*14-1:0]       sb_xi;
-  logic [16*14-1:0]       sb_yi;
+  logic [16*16-1:0]       sb_xi;
+  logic [16*16-1:0]       sb_yi;
   logic [63:0]            sb_fx;
   logic [63:0]            sb_fy;
   logic                   aff_done;
