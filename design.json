@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/niltava_me_func.sdc",
-      "constraints/niltava_me_shift.sdc"
+      "constraints/niltava_me_func.sdc"
     ]
   },
   "goal": {

@@ -9,4 +9,8 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground} {
     lappend hidden -display_option [list $control false]
 }
-save_image -width 1600 {*}$hidden $::env(PICTURE)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$hidden $::env(PICTURE)
