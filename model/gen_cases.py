@@ -421,6 +421,15 @@ def case_clamp(scene):
     far_affine = add(1900, 512, [1950] * 16, 1, (1900, 512), lambda_=20, affine_limit=1,
                      cp0_x=(1 << 17) - 1, cp1_x=(1 << 17) - 1)
 
+    # Extents at and just left of an origin X0 = 16k + 8. The first affine set reaches band 10, so it is
+    # invalid with F = X0 or X0 - 7 there and valid with F = X0 + 1. The integer raster crosses band 10 too.
+    odd_origin = {}
+    for cu_x, offset in ((760, 0), (1016, -7), (1272, 1)):
+        x0 = cu_x - 48
+        extents16 = [NO_CLAMP_EXTENT] * 10 + [x0 + offset] + [NO_CLAMP_EXTENT] * 5
+        odd_origin[offset] = add(cu_x, 600, extents16, 1, (cu_x + 2, 598), y0=576, lambda_=20, affine_limit=2,
+                                 start_mv_x=32, mvp_x=32, mvp_y=-32, cp0_x=36, cp0_y=16, cp1_x=36, cp1_y=16)
+
     # Nothing valid
     nothing = add_directed(case, picture, new_window_search(1000, 256, clamp=1, **common), [0] * 16,
                            source=picture[256:272, 1000:1016])
@@ -455,11 +464,30 @@ def case_clamp(scene):
                  t[far_affine].affine.valid and t[far_affine].search.clamp == 1)
     case.require('result with no valid candidate',
                  not t[nothing].translational.valid and not t[nothing].affine.valid)
+    for offset, index in odd_origin.items():
+        search = t[index].search
+        case.require(f'origin X0 = 16k + 8 with F = X0 {offset:+d} in band 10',
+                     search.x0 % 16 == 8 and t[index].extents[10] == search.x0 + offset
+                     and t[index].translational.valid)
+    for offset in (0, -7):
+        first = t[odd_origin[offset]].affine.trace[0]
+        case.require(f'F = X0 {offset:+d} makes the first affine set invalid',
+                     first.reasons == {'extent_left'} and t[odd_origin[offset]].affine.end == nm.END_INVALID
+                     and not t[odd_origin[offset]].affine.valid)
+        case.require(f'F = X0 {offset:+d} makes integer candidates invalid',
+                     'extent_left' in reasons_of(t[odd_origin[offset]].integer))
+    alive = t[odd_origin[1]]
+    dead_extents = list(alive.extents)
+    dead_extents[10] = alive.search.x0
+    case.require('F = X0 + 1 keeps the first affine set valid on column X0',
+                 alive.affine.trace[0].valid and 'beyond' in alive.affine.trace[0].kinds
+                 and case.beats(odd_origin[1]) != case.rerun(odd_origin[1], extents=dead_extents))
     return case
 
 
 def case_affine(scene):
-    """Affine loop endings: limits 0 to 3, best set before the last, zero pivots and an invalid later set."""
+    """Affine loop endings (limits 0 to 3, best set before the last, zero pivots, an invalid later set) and a
+    first set failing on each window band in turn."""
     case = Case('affine')
     picture = scene.picture
     rng = np.random.default_rng(303)
@@ -526,6 +554,28 @@ def case_affine(scene):
                 break
         limited[limit] = add_directed(case, picture, search, clean, source=source)
 
+    # One band at a time with F at or up to 7 columns left of an origin X0 = 16k + 8, and a first set
+    # that covers it among three clean bands. The set must fail its verdict.
+    dead_band = {}
+    for band_index in range(nm.WINDOW_BANDS):
+        cu_x = 16 * int(rng.integers(10, 100))
+        cu_y = 16 * int(rng.integers(4, 60))
+        first_band = min(max(band_index - int(rng.integers(0, 4)), 0), nm.WINDOW_BANDS - 4)
+        mv_x = 16 * int(rng.integers(-8, 9)) + int(rng.integers(1, 16))
+        mv_y = 16 * 4 * int(rng.integers(-2, 3))
+        x0 = cu_x + (mv_x >> 4) - 8 * int(rng.integers(2, 12))
+        x0 += 8 - x0 % 16
+        y0 = cu_y + (mv_y >> 4) - 4 * first_band
+        extents16 = [NO_CLAMP_EXTENT] * nm.WINDOW_BANDS
+        extents16[band_index] = x0 - band_index % 8
+        search = nm.Search(cu_x=cu_x, cu_y=cu_y, win_x=x0 // 8, win_y=y0 // 4, clamp=1, affine_limit=1,
+                           refill_mask=0xFF, lambda_=20, mvp_x=mv_x, mvp_y=mv_y, start_mv_x=mv_x, start_mv_y=mv_y,
+                           cp0_x=mv_x, cp0_y=mv_y, cp1_x=mv_x, cp1_y=mv_y)
+        top = cu_y + (mv_y >> 4)
+        left = cu_x + (mv_x >> 4)
+        dead_band[band_index] = add_directed(case, picture, search, extents16,
+                                             source=picture[top:top + 16, left:left + 16])
+
     case.run()
     t = case.traces
     case.require('best set before the last', t[best_early].affine.best < t[best_early].affine.evaluations == 3)
@@ -542,6 +592,13 @@ def case_affine(scene):
         case.require(f'limit {limit} runs {limit} evaluations',
                      t[index].affine.evaluations == limit and t[index].affine.end == expected)
     case.require('every end reason', {trace.affine.end for trace in t} == {0, 1, 2, 3})
+    for band_index, index in dead_band.items():
+        search = t[index].search
+        extents = t[index].extents
+        dead = [k for k in range(nm.WINDOW_BANDS) if extents[k] <= search.x0]
+        case.require(f'first set fails on band {band_index} alone with F = X0 - {band_index % 8}, X0 = 16k + 8',
+                     search.x0 % 16 == 8 and dead == [band_index] and extents[band_index] == search.x0 - band_index % 8
+                     and t[index].affine.trace[0].reasons == {'extent_left'} and t[index].affine.end == nm.END_INVALID)
     return case
 
 
@@ -584,13 +641,13 @@ def case_order(scene):
     return case
 
 
-def sliding_row(case, scene, rng, first_x, cu_y, count, limits, ref_idx=0):
-    """Searches along one CU row, the first on a new window, each later one refilling one stripe."""
+def sliding_row(case, scene, rng, first_x, cu_y, count, limits, ref_idx=0, full=(0,)):
+    """Searches along one CU row, those in full with a whole new window, the others refilling one stripe."""
     for n in range(count):
         cu_x = first_x + 16 * n
         search = natural_search(scene, rng, cu_x, cu_y, int(rng.integers(0, 8)), affine_limit=limits[n],
                                 ref_idx=ref_idx)
-        search.refill_mask = 0xFF if n == 0 else 1 << nm.stripe_of_column(search.x0 - 16)
+        search.refill_mask = 0xFF if n in full else 1 << nm.stripe_of_column(search.x0 - 16)
         case.search(search, scene.picture, scene.current_block(cu_x, cu_y, rng))
 
 
@@ -602,10 +659,40 @@ def case_config_frac(scene):
     case.map_write(0, [NO_CLAMP_EXTENT] * nm.MAP_BANDS, nm.map_words_for_window(cu_y - 24))
     case.map_swap()
     sliding_row(case, scene, rng, 960, cu_y, 4, [1, 2, 1, 0])
+
+    # One search for each raster column, on one window, with the reference block plus noise as the source.
+    # Without the fractional steps the integer winner's SAD is reported, and it is never 0.
+    x0 = 1152
+    y0 = cu_y - 24
+    cu_x = x0 + 48
+    sweep = []
+    for column in rng.permutation(nm.RASTER_COLUMNS):
+        left = x0 + 8 * int(rng.integers(0, 11))
+        top = y0 + int(rng.integers(0, 34))
+        x = left + int(column)
+        y = top + int(rng.integers(0, nm.RASTER_ROWS))
+        start_x = 16 * (left + 12 + int(rng.integers(0, 8)) - cu_x) + int(rng.integers(0, 16))
+        start_y = 16 * (top + 8 - cu_y) + int(rng.integers(0, 16))
+        search = nm.Search(cu_x=cu_x, cu_y=cu_y, win_x=x0 // 8, win_y=y0 // 4, lambda_=8,
+                           refill_mask=0 if sweep else 0xFF, mvp_x=16 * (x - cu_x), mvp_y=16 * (y - cu_y),
+                           start_mv_x=start_x, start_mv_y=start_y)
+        noise = np.rint(rng.normal(0, 3.0, (16, 16))).astype(np.int64)
+        source = np.clip(scene.picture[y:y + 16, x:x + 16] + noise, 0, 255)
+        case.search(search, scene.picture, source)
+        sweep.append((len(case.searches) - 1, x, y))
     case.run()
+
+    t = case.traces
+    winners = [t[index].integer_best for index, _, _ in sweep]
     case.require('no fractional candidate evaluated', all(not trace.half for trace in case.traces))
     case.require('fractional phase would change a result',
                  any(case.beats(n) != case.rerun(n, frac_enable=1) for n in range(len(case.searches))))
+    case.require('integer winner in every raster column',
+                 {winner.index % nm.RASTER_COLUMNS for winner in winners} == set(range(nm.RASTER_COLUMNS)))
+    case.require('every winner at the source position with a SAD above 0',
+                 all(winner.valid and winner.sad > 0
+                     and (winner.mv_x, winner.mv_y) == (16 * (x - cu_x), 16 * (y - cu_y))
+                     for winner, (_, x, y) in zip(winners, sweep)))
     return case
 
 
@@ -747,17 +834,20 @@ def case_random(scene):
 
 
 def case_reset(scene):
-    """Two self-contained segments, so that the core can be reset between or inside them."""
+    """Three self-contained segments, so that the core can be reset between or inside them."""
     case = Case('reset')
     rng = np.random.default_rng(909)
-    for cu_y, first_x, ref_idx in ((768, 288, 0), (896, 1312, 2)):
+    # The full refill of the last search in segment 0 keeps the refill port open when the first reset comes.
+    for cu_y, first_x, ref_idx, full in ((768, 288, 0, (0, 3)), (896, 1312, 2, (0,)), (640, 704, 1, (0,))):
         case.start_segment()
         case.map_write(ref_idx, [1100 + (3 * b) % 17 for b in range(nm.MAP_BANDS)],
                        nm.map_words_for_window(cu_y - 24))
         case.map_swap()
-        sliding_row(case, scene, rng, first_x, cu_y, 4, [2, 1, 3, 1], ref_idx=ref_idx)
+        sliding_row(case, scene, rng, first_x, cu_y, 4, [2, 1, 3, 1], ref_idx=ref_idx, full=full)
+
     case.run()
-    case.require('two segments', len(case.segments) == 2)
+    case.require('three segments', len(case.segments) == 3)
+    case.require('full refill on the last search of segment 0', case.searches[3].refill_mask == 0xFF)
     return case
 
 

@@ -171,6 +171,7 @@ module niltava_me_tb;
   int search_beat1 [SEARCH_DEPTH];
   int search_refill_first [SEARCH_DEPTH];
   int search_refill_beats [SEARCH_DEPTH];
+  int refill_opens_search [REFILL_DEPTH];
   bit cmd_ends_search [CMD_DEPTH];
   int segment_cmd [SEGMENT_DEPTH + 1];
   int segment_src [SEGMENT_DEPTH + 1];
@@ -188,6 +189,7 @@ module niltava_me_tb;
   int cycle = 0;
   int cycle_limit = 100000;
   int sad_columns = 0;
+  int integer_reads = 0;
   logic traffic_running = 1'b0;
   logic traffic_done = 1'b0;
   logic cmd_block_expected = 1'b0;
@@ -195,6 +197,7 @@ module niltava_me_tb;
   logic [31:0] control_expected = CONTROL_RESET;
   int core_reset_events = 0;
   int epoch_search_first = 0;
+  int epoch_start_cycle = 0;
 
   // Result checker state
   int res_index = 0;
@@ -397,6 +400,9 @@ module niltava_me_tb;
     for (int k = 0; k < CMD_DEPTH; k++) begin
       cmd_ends_search[k] = 1'b0;
     end
+    for (int k = 0; k < REFILL_DEPTH; k++) begin
+      refill_opens_search[k] = -1;
+    end
     search = 0;
     refill_sum = 0;
     beat = 0;
@@ -409,6 +415,9 @@ module niltava_me_tb;
         search_beat1[search] = beat + 1;
         search_refill_first[search] = refill_sum;
         search_refill_beats[search] = 64 * $countones(cmd_player.memory[beat][69:62]);
+        if (search_refill_beats[search] > 0 && refill_sum < REFILL_DEPTH) begin
+          refill_opens_search[refill_sum] = search;
+        end
         refill_sum = refill_sum + search_refill_beats[search];
         cmd_ends_search[beat + 1] = 1'b1;
         search = search + 1;
@@ -494,12 +503,16 @@ module niltava_me_tb;
 
   always @(posedge clk) begin
     logic reset_in_effect;
+    logic ports_quiet;
     logic reset_quiet;
     logic stall;
+    int search;
+    int previous;
 
-    // We hold the ports to reset from the fourth edge after rst_n is first sampled low, one edge later
-    // than the two-flop synchronizer needs, until the second edge after it is sampled high.
+    // The ports must be quiet from the third cycle after rst_n falls, which the fourth edge sees, until the
+    // second edge after it is sampled high. The bench's own bookkeeping switches one edge later.
     reset_in_effect = !rst_history[2] && !rst_history[3];
+    ports_quiet = !rst_history[2] && (!rst_history[1] || !rst_history[3]);
     reset_quiet = (rst_history == 4'hf) && rst_n;
     cycle <= cycle + 1;
     rst_history <= {rst_history[2:0], rst_n};
@@ -514,6 +527,7 @@ module niltava_me_tb;
       res_last = restart_res_last;
       res_stop_index = -1;
       epoch = epoch + 1;
+      epoch_start_cycle = cycle;
       searches_accepted = 0;
       searches_done = 0;
       epoch_cmd_seen = 1'b0;
@@ -524,11 +538,11 @@ module niltava_me_tb;
       if ($isunknown({cmd_ready, src_ready, refill_ready, res_valid})) begin
         fail("unknown value on cmd_ready, src_ready, refill_ready or res_valid after reset");
       end
-      if (reset_in_effect && (cmd_ready || src_ready || refill_ready)) begin
+      if (ports_quiet && (cmd_ready || src_ready || refill_ready)) begin
         fail($sformatf("input port ready during core reset (cmd %b, src %b, refill %b)", cmd_ready, src_ready,
                        refill_ready));
       end
-      if (reset_in_effect && res_valid) begin
+      if (ports_quiet && res_valid) begin
         fail("res_valid during core reset");
       end
       if (cmd_block_expected && cmd_ready) begin
@@ -562,6 +576,17 @@ module niltava_me_tb;
     end
     if (refill_valid && refill_ready === 1'b1) begin
       refill_cycle[refill_index] = cycle;
+
+      // Refill beats of a search only follow the last window read of the search before, which makes its
+      // integer span reads after its own last refill beat.
+      search = refill_opens_search[refill_index];
+      if (search > 0 && search_refill_beats[search - 1] > 0) begin
+        previous = refill_cycle[search_refill_first[search] - 1];
+        if (previous >= epoch_start_cycle && cycle - previous <= integer_reads) begin
+          fail($sformatf("refill of search %0d began %0d cycles after search %0d's ended, within its %0d span reads",
+                         search, cycle - previous, search - 1, integer_reads));
+        end
+      end
     end
 
     // Result beats in order
@@ -835,6 +860,7 @@ module niltava_me_tb;
     if (sad_columns != 12 && sad_columns != 16 && sad_columns != 17) begin
       fail($sformatf("ID gives %0d SAD columns", sad_columns));
     end
+    integer_reads = 256 * ((32 + sad_columns - 1) / sad_columns);
     reg_access(1'b0, ADDR_CONTROL, 32'd0, 1'b0, value, edges);
     if (value !== CONTROL_RESET) begin
       fail($sformatf("CONTROL reads %h after reset", value));
@@ -974,31 +1000,36 @@ module niltava_me_tb;
     end
   endtask
 
-  // Core reset in the middle of segment 0, then segment 1 onwards from its start
-  task automatic core_reset_run();
+  // Core reset with a STATUS read racing it, then segment next from its start. With a search given, the reset
+  // comes eight cycles after that search's last source beat, while the search loads its band extents and
+  // copies its source. Otherwise the held result beat is still waiting.
+  task automatic core_reset(input int next, input int search);
     logic [31:0] value;
     int edges;
     logic [31:0] racing_value;
     int racing_edges;
     int accepted_before;
+    int held_beat;
 
-    wait (res_index == res_stop_index);
-    repeat (20) @(posedge clk);
-    if (res_valid !== 1'b1) begin
-      fail($sformatf("result beat %0d not presented while the bench held res_ready low", res_stop_index));
-    end
-
-    // A STATUS read that races the reset
     pause_background();
-    restart_res_first = segment_res[1];
-    restart_res_last = res_total - 1;
+    restart_res_first = segment_res[next];
+    restart_res_last = segment_res[next + 1] - 1;
     cmd_enable = 1'b0;
-    src_enable = 1'b0;
     refill_enable = 1'b0;
+    if (search < 0) begin
+      src_enable = 1'b0;
+    end
     fork
       reg_access(1'b0, ADDR_STATUS, 32'd0, 1'b0, racing_value, racing_edges);
       begin
         @(posedge reg_clk);
+        if (search >= 0) begin
+          held_beat = 32 * search + 31;
+          src_last = held_beat;
+          wait (src_cycle[held_beat] >= 0);
+          src_enable = 1'b0;
+          repeat (7) @(posedge clk);
+        end
         @(posedge clk);
         #(DRIVE_DELAY);
         accepted_before = searches_accepted;
@@ -1024,8 +1055,8 @@ module niltava_me_tb;
     end
 
     // Release with a command beat presented in the first cycle
-    epoch_search_first = segment_res[1] / 2;
-    set_ranges(1, segment_total);
+    epoch_search_first = segment_res[next] / 2;
+    set_ranges(next, next + 1);
     restart_players();
     @(posedge clk);
     #(DRIVE_DELAY);
@@ -1048,6 +1079,31 @@ module niltava_me_tb;
     wait_control_loaded("after the core reset");
     expect_register(ADDR_CONTROL, control_expected, "CONTROL after the core reset");
     background_enable = 1'b1;
+  endtask
+
+  // One core reset at the end of every segment but the last. The first comes while a result beat waits,
+  // the others at the start of the third search of the segment.
+  task automatic core_reset_run();
+    int search;
+
+    wait (res_index == res_stop_index);
+    repeat (20) @(posedge clk);
+    if (res_valid !== 1'b1) begin
+      fail($sformatf("result beat %0d not presented while the bench held res_ready low", res_stop_index));
+    end
+    core_reset(1, -1);
+
+    for (int next = 2; next < segment_total; next++) begin
+      search = segment_res[next - 1] / 2 + 2;
+      if (search >= segment_res[next] / 2) begin
+        fail($sformatf("segment %0d has fewer than three searches", next - 1));
+      end
+      src_last = 32 * search + 30;
+      wait (src_cycle[32 * search + 30] >= 0 && cmd_cycle[search_beat1[search]] >= 0 && res_index >= 2 * search &&
+            (search_refill_beats[search] == 0 ||
+             refill_cycle[search_refill_first[search] + search_refill_beats[search] - 1] >= 0));
+      core_reset(next, search);
+    end
   endtask
 
   // Register-port reset, from the first reg_clk edge of the pin low to the access in the first cycle after it
