@@ -8,6 +8,8 @@ set_dont_use $place_dont_use
 
 global_placement -timing_driven -density $place_density
 
+source flow/scan_stitch.tcl
+
 estimate_parasitics -placement
 repair_design
 run_hook place_repair

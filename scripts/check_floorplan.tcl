@@ -264,39 +264,168 @@ foreach net [$block getNets] {
     }
 }
 
-# Scan flops on scan_en, directly or through buffers and pairs of inverters
-proc source_port {net} {
+# Scan targets
+set scan_chains 16
+set scan_register_chain 15
+
+# What drives a net, behind buffers and inverters: an input port or an output pin, with the inversions on the way
+proc trace_back {net} {
     set inverted 0
     for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
-            return [expr {$inverted ? "" : [$bterm getName]}]
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list $bterm $inverted]
+            }
         }
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
+                set driver $iterm
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINVDC)} [[$driver getMaster] getName] kind]} {
-            return ""
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName] kind]} {
+            return [list $driver $inverted]
         }
-        if {$kind ne "BUF" && $kind ne "HB"} {
+        if {$kind in {INV CKINV}} {
             set inverted [expr {!$inverted}]
         }
-        set net [[$driver findITerm A] getNet]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [list "" $inverted]
+}
+
+# Clock port of a flop, through buffers, inverters and clock gates
+proc clock_port {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        lassign [trace_back $net] source
+        if {$source eq ""} {
+            return ""
+        }
+        if {[string match *dbBTerm $source]} {
+            return [$source getName]
+        }
+        if {[[$source getMTerm] getName] ne "GCLK"} {
+            return ""
+        }
+        set net [[[$source getInst] findITerm CLK] getNet]
     }
     return ""
 }
+
+proc is_flop {inst} {
+    expr {[$inst findITerm SI] ne "NULL"}
+}
+
+# Every flop a scan flop with SE on scan_en
 foreach inst $flops {
     set master [[$inst getMaster] getName]
     check [string match SDFH* $master] "[$inst getName] is $master, not a scan flop"
     if {[string match SDFH* $master]} {
-        check [expr {[source_port [[$inst findITerm SE] getNet]] eq "scan_en"}] "[$inst getName]: SE does not follow scan_en"
+        check [expr {[trace_back [[$inst findITerm SE] getNet]] eq [list [$block findBTerm scan_en] 0]}] "[$inst getName]: SE does not follow scan_en"
     }
 }
 
-puts [format "check_floorplan %s: utilisation %.1f%%, core %.1f x %.1f um, %d checks, %d failed" \
-    $stage $utilisation $core_width $core_height $checked [llength $failures]]
+# Chains, each traced back from scan_out[k] to scan_in[k]. Chains are stitched after global placement,
+# so the floorplan has none.
+set chain_lengths {}
+set chain_of {}
+if {$stage ne "floorplan"} {
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set out [$block findBTerm "scan_out\[$chain\]"]
+        set in [$block findBTerm "scan_in\[$chain\]"]
+        if {$out eq "NULL" || $in eq "NULL" || [$out getNet] eq "NULL"} {
+            check 0 "chain $chain: no port scan_in\[$chain\] or scan_out\[$chain\]"
+            continue
+        }
+        set members {}
+        lassign [trace_back [$out getNet]] source
+        while {1} {
+            if {$source eq "" || [string match *dbBTerm $source]} {
+                break
+            }
+            set flop [$source getInst]
+            if {![is_flop $flop] || [[$source getMTerm] getName] ne "QN" || [dict exists $chain_of $flop]} {
+                break
+            }
+            dict set chain_of $flop $chain
+            set members [linsert $members 0 $flop]
+            lassign [trace_back [[$flop findITerm SI] getNet]] source
+        }
+        set complete [expr {$source eq $in}]
+        set where [expr {$source eq "" ? "nothing" : ([string match *dbBTerm $source] ? [$source getName] : "[[$source getInst] getName]/[[$source getMTerm] getName]")}]
+        check $complete "chain $chain: [llength $members] flops from scan_out\[$chain\] back to $where, not to scan_in\[$chain\]"
+        if {[llength $members] == 0} {
+            continue
+        }
+        set last [lindex $members end]
+        check [expr {![regexp {\.meta(\M|_reg)} [$last getName]]}] "chain $chain ends on synchroniser first stage [$last getName]"
+        if {!$complete} {
+            continue
+        }
+        dict set chain_lengths $chain [llength $members]
+
+        set clocks [lsort -unique [lmap flop $members { clock_port $flop }]]
+        set wanted [expr {$chain == $scan_register_chain ? "reg_clk" : "clk"}]
+        check [expr {$clocks eq [list $wanted]}] "chain $chain: clocked by [join $clocks {, }], the shift constraints time it on $wanted"
+    }
+
+    # Lengths: clk chains within one flop of each other, the reg_clk chain no longer than the shortest
+    set core_lengths {}
+    dict for {chain length} $chain_lengths {
+        if {$chain != $scan_register_chain} {
+            lappend core_lengths $length
+        }
+    }
+    if {[llength $core_lengths] && [dict exists $chain_lengths $scan_register_chain]} {
+        set shortest [tcl::mathfunc::min {*}$core_lengths]
+        set longest [tcl::mathfunc::max {*}$core_lengths]
+        check [expr {$longest - $shortest <= 1}] "clk chains hold $shortest to $longest flops, more than one apart"
+        set register_length [dict get $chain_lengths $scan_register_chain]
+        check [expr {$register_length <= $shortest}] "reg_clk chain holds $register_length flops, the shortest clk chain $shortest"
+    }
+
+    # Every flop on exactly one chain
+    set missing {}
+    foreach flop $flops {
+        if {![dict exists $chain_of $flop]} {
+            lappend missing [$flop getName]
+        }
+    }
+    check [expr {[llength $missing] == 0}] "[llength $missing] flops on no chain, such as [join [lrange $missing 0 2] {, }]"
+
+    # A synchroniser's first stage, the register meta of both wrappers, feeds its second stage and nothing else
+    foreach flop $flops {
+        if {![regexp {\.meta(\M|_reg)} [$flop getName]]} {
+            continue
+        }
+        set loads {}
+        set nets [list [[$flop findITerm QN] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {[llength [$net getBTerms]]} {
+                lappend loads port
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || $inst eq $flop} {
+                    continue
+                }
+                if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                } else {
+                    lappend loads $inst
+                }
+            }
+        }
+        set loads [lsort -unique $loads]
+        check [expr {[llength $loads] == 1 && [is_flop [lindex $loads 0]]}] "synchroniser first stage [$flop getName] feeds [llength $loads] loads, its second stage alone expected"
+    }
+}
+set chain_summary [expr {[dict size $chain_lengths] ? ", [dict size $chain_lengths] scan chains of [join [lsort -unique -integer [dict values $chain_lengths]] {, }] flops" : ""}]
+
+puts [format "check_floorplan %s: utilisation %.1f%%, core %.1f x %.1f um%s, %d checks, %d failed" \
+    $stage $utilisation $core_width $core_height $chain_summary $checked [llength $failures]]
 foreach failure [lrange $failures 0 40] {
     puts "FAIL $failure"
 }

@@ -1,0 +1,51 @@
+#!/bin/bash
+# Insertion delay and skew of the clock trees at SS, TT and FF: clock_tree.sh LAYOUT
+set -uo pipefail
+build=${FLOW_BUILD:-build/niltava_me}
+most_insertion=350
+most_skew=80
+
+fail() {
+    echo "clock_tree FAIL $*"
+    exit 1
+}
+
+[ -n "${LAYOUT:-}" ] || fail "no layout command (LAYOUT), run it through make"
+[ $# -eq 1 ] || fail "usage: clock_tree.sh LAYOUT"
+design=$1
+[ -f "$design" ] || fail "no layout $design"
+work=$build/clock_tree
+mkdir -p "$work"
+
+results=()
+for corner in SS TT FF; do
+    libraries=${corner}_LIBS
+    [ -n "${!libraries:-}" ] || fail "no Liberty files for $corner ($libraries)"
+    CHECK_DB=$design CLOCK_TREE_CORNER=$corner CLOCK_TREE_WORK=$work CORNER_LIBS=${!libraries} \
+        $LAYOUT scripts/clock_tree.tcl > "$work/$corner.log" 2>&1
+    grep -q '^sinks' "$work/$corner.log" || { tail -n 20 "$work/$corner.log"; fail "no clock arrivals at $corner (log in $work/$corner.log)"; }
+    results+=("$(grep -E '^(sinks|parasitics|unclocked)' "$work/$corner.log")")
+done
+
+printf '%s\n' "${results[@]}" | awk -v most_insertion=$most_insertion -v most_skew=$most_skew '
+    $1 == "parasitics" { sub(/^parasitics [A-Z]+ /, ""); source = $0 }
+    $1 == "unclocked" && $3 > 0 { misses = misses sprintf(", %d clock pins without a clock at %s", $3, $2) }
+    $1 == "sinks" {
+        skew = $6 - $5
+        printf "%-3s %-8s %6d sinks, insertion %6.1f ps, skew %5.1f ps (earliest %s, latest %s)\n", $2, $3, $4, $6, skew, $7, $8
+        if ($3 == "clk") {
+            insertion = insertion sprintf(" %s %.0f", $2, $6)
+            skews = skews sprintf(" %s %.0f", $2, skew)
+            if ($6 > most_insertion) late = late " " $2
+            if (skew > most_skew) spread = spread " " $2
+        } else {
+            others = others sprintf(", %s insertion %.0f skew %.0f at %s", $3, $6, skew, $2)
+        }
+    }
+    END {
+        if (late != "") misses = misses ", insertion over at" late
+        if (spread != "") misses = misses ", skew over at" spread
+        printf "clock_tree %s clk insertion%s ps (at most %d), skew%s ps (at most %d)%s, %s%s\n",
+            misses == "" ? "PASS" : "FAIL", insertion, most_insertion, skews, most_skew, others, source, misses
+        exit misses != ""
+    }'

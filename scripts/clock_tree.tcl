@@ -1,0 +1,70 @@
+# Clock arrival at every register and macro clock pin of a layout, at one corner
+source scripts/load_design.tcl
+set design_path $::env(CHECK_DB)
+set corner $::env(CLOCK_TREE_CORNER)
+set work $::env(CLOCK_TREE_WORK)
+
+if {[catch {load_design $design_path} block]} {
+    puts "clock_tree FAIL $block"
+    exit 1
+}
+foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# The limits are for the tree itself, so its delays are taken without the constraints' OCV derates.
+unset_timing_derate
+
+# Parasitics: sign-off's extraction of this layout if there is one for the corner, else the router's, else an
+# estimate from placement with clock wires on M5 as in the clock tree stage
+set spef ""
+foreach file [glob -nocomplain build/signoff/*/parasitics/*.spef] {
+    if {[string match -nocase *$corner* [file tail $file]] && [file mtime $file] >= [file mtime $design_path]
+        && ($spef eq "" || [file mtime $file] > [file mtime $spef])} {
+        set spef $file
+    }
+}
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$spef ne ""} {
+    read_spef $spef
+    set parasitics "sign-off SPEF $spef"
+} elseif {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $work/$corner.spef
+    read_spef $work/$corner.spef
+    set parasitics "extracted with the kit's rules"
+} else {
+    source $::env(SET_RC_TCL)
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+# Rising arrival at each sink, grouped by clock
+set arrivals {}
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+        incr unclocked
+        continue
+    }
+    dict lappend arrivals [get_full_name $clocks] [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+}
+puts "parasitics $corner $parasitics"
+puts "unclocked $corner $unclocked"
+dict for {clock sinks} $arrivals {
+    set sinks [lsort -real -index 0 $sinks]
+    lassign [lindex $sinks 0] earliest first
+    lassign [lindex $sinks end] latest last
+    puts [format "sinks %s %s %d %.1f %.1f %s %s" $corner $clock [llength $sinks] $earliest $latest $first $last]
+}

@@ -1,0 +1,49 @@
+#!/bin/bash
+# Utilisation of the placed and final layouts against the floorplan's outline: utilization.sh FLOORPLAN DESIGN...
+set -uo pipefail
+target_utilisation=53.0
+utilisation_tolerance=0.5
+target_aspect=1.6
+aspect_tolerance=0.01
+
+fail() {
+    echo "utilization FAIL $*"
+    exit 1
+}
+
+[ -n "${LAYOUT:-}" ] || fail "no layout command (LAYOUT), run it through make"
+[ $# -ge 2 ] || fail "usage: utilization.sh FLOORPLAN DESIGN..."
+
+measure() {
+    CHECK_DB=$1 $LAYOUT scripts/utilization.tcl 2>&1 | grep -E '^(outline|utilization FAIL)'
+}
+
+floorplan=$1
+shift
+line=$(measure "$floorplan")
+read -r _ outline _ width height _ utilisation <<< "$line"
+[[ "$line" == outline* ]] || fail "${line#utilization FAIL }"
+aspect=$(awk -v w="$width" -v h="$height" 'BEGIN { printf "%.3f", w / h }')
+floorplan_utilisation=$utilisation
+printf '%-40s core %7.2f x %6.2f um, aspect %s, utilisation %5.1f%%\n' "$floorplan" "$width" "$height" "$aspect" "$utilisation"
+
+misses=()
+awk -v u="$utilisation" -v t=$target_utilisation -v d=$utilisation_tolerance 'BEGIN { exit !(u >= t - d && u <= t + d) }' \
+    || misses+=("floorplan utilisation $utilisation%, target $target_utilisation%")
+awk -v a="$aspect" -v t=$target_aspect -v d=$aspect_tolerance 'BEGIN { exit !(a >= t - d && a <= t + d) }' \
+    || misses+=("aspect $aspect, target $target_aspect")
+
+figures=""
+for design in "$@"; do
+    line=$(measure "$design")
+    [[ "$line" == outline* ]] || fail "${line#utilization FAIL }"
+    read -r _ design_outline _ width height _ utilisation <<< "$line"
+    printf '%-40s core %7.2f x %6.2f um, utilisation %5.1f%%\n' "$design" "$width" "$height" "$utilisation"
+    [ "$design_outline" = "$outline" ] || misses+=("$design has another outline than the floorplan")
+    figures+=", $(basename "$design") $utilisation%"
+done
+
+if [ ${#misses[@]} -gt 0 ]; then
+    fail "$(IFS=';'; echo "${misses[*]}" | sed 's/;/, /g')"
+fi
+echo "utilization PASS floorplan $floorplan_utilisation% (target $target_utilisation%), aspect $aspect$figures"
