@@ -8,7 +8,8 @@ netlist=$1
 work=$(realpath "$FLOW_BUILD")/equiv
 rm -rf "$work"
 mkdir -p "$work/in"
-cp "$netlist" "$work/in/net.v"
+# Scan outputs are no outputs of the RTL: they become plain wires of the netlist
+sed -e '/^module /,/;/ { /^ *scan_out,$/d }' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' "$netlist" > "$work/in/net.v"
 cp -r "$SYNTH_HINTS" "$work/in/hints"
 
 # Reference from the RTL
@@ -17,7 +18,7 @@ libs=()
 for lib in $SLOW_LIBS $MACRO_LIBS; do
     libs+=(--lib "$lib")
 done
-gatesyn ref --top "$DESIGN" "${libs[@]}" --threads "$THREADS" -o "$work/in/ref.v" --findings "$work/in/ref.findings" $sources
+gatesyn ref --top "$DESIGN" "${libs[@]}" --threads "$THREADS" --remove-port scan_out -o "$work/in/ref.v" --findings "$work/in/ref.findings" $sources
 
 # Job: both clocks, scan held off, and what the hints ask for
 liberty=$(printf "'%s', " $SLOW_LIBS $MACRO_LIBS)

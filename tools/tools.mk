@@ -15,3 +15,6 @@ LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 
 # Equivalence of a netlist with the RTL
 EQUIVALENCE = $(PINNED) tools/equiv.sh
+
+# Four-state simulation of a testbench, for the project's own checks
+SIMULATE = $(PINNED) tools/simulate.sh
