@@ -15,7 +15,9 @@ export DESIGN
 export FLOW_BUILD := $(BUILD)
 export RTL_FILES ?= rtl/files.f
 export SDC_FILE := constraints/$(DESIGN)_func.sdc
+export SHIFT_SDC_FILE := constraints/$(DESIGN)_shift.sdc
 export SLOW_LIBS := $(WC_NLDM_LIB_FILES)
+export FAST_LIBS := $(BC_NLDM_LIB_FILES)
 export MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
 export CELL_LEFS := $(SC_LEF) $(ADDITIONAL_LEFS)
 export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
@@ -25,17 +27,23 @@ export SYNTH_HINTS := $(BUILD)/1_synth_hints
 
 SOURCES := $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILES))
 CONSTRAINTS := $(SDC_FILE) constraints/$(DESIGN)_common.sdc
+MODE_CONSTRAINTS := $(CONSTRAINTS) $(SHIFT_SDC_FILE)
 LAYOUT_SCRIPTS := flow/common.tcl $(wildcard $(FLOW_HOOKS)/*)
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(MACRO_LIBS)
 
 DRAW := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+MERGE_GDS := LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" CELL_GDS="$(GDS_FILES)" LAYER_TECH=$(KLAYOUT_TECH_FILE) \
+	klayout -zz -r flow/gds_merge.py
 
-.PHONY: synth floorplan place check_floorplan equiv ci model clean FORCE
+.PHONY: synth floorplan place cts route final check_floorplan equiv ci model signoff pictures clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_pdn.odb
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
 # Each stage reads the database of the stage before it and runs again only when the content of its inputs
 # changes. Its input list (project files by hash, kit files and tool versions by name, and its own settings)
@@ -79,13 +87,40 @@ $(BUILD)/2_3_pdn.odb: $(BUILD)/2_3_pdn.inputs
 
 # Placement
 $(BUILD)/3_place.inputs: $(BUILD)/2_3_pdn.odb FORCE
-	$(call inputs,$< $(CONSTRAINTS) flow/place.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),place)
+	$(call inputs,$< $(CONSTRAINTS) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),place)
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.inputs
 	$(call run_stage,3_place,$(LAYOUT) flow/place.tcl)
 
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl
 	$(call run_stage,3_place_picture,PICTURE_DEF=$(BUILD)/3_place.def PICTURE=$@ $(DRAW) flow/picture.tcl)
+
+# Clock tree, with repair in both modes at the slow and fast corners
+$(BUILD)/4_cts.inputs: $(BUILD)/3_place.odb FORCE
+	$(call inputs,$< $(MODE_CONSTRAINTS) flow/cts.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(FAST_LIBS),cts|place)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
+	$(call run_stage,4_cts,$(LAYOUT) flow/cts.tcl)
+
+# Routing and fill
+$(BUILD)/5_route.inputs: $(BUILD)/4_cts.odb FORCE
+	$(call inputs,$< $(MODE_CONSTRAINTS) flow/route.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(FAST_LIBS) $(RCX_RULES),route|cts|place|floorplan_signal)
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.inputs
+	$(call run_stage,5_route,$(LAYOUT) flow/route.tcl)
+
+# Final views: database, DEF, netlist and constraints, then the GDS and a picture from the DEF
+$(BUILD)/6_final.inputs: $(BUILD)/5_route.odb FORCE
+	$(call inputs,$< $(MODE_CONSTRAINTS) flow/finish.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(FAST_LIBS),final)
+
+$(BUILD)/6_final.def: $(BUILD)/6_final.inputs
+	$(call run_stage,6_final,$(LAYOUT) flow/finish.tcl)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds_merge.py
+	$(call run_stage,6_final_gds,$(MERGE_GDS) -rd def_file=$< -rd gds_file=$@)
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.def flow/picture.tcl
+	$(call run_stage,6_final_picture,PICTURE_DEF=$< PICTURE=$@ $(DRAW) flow/picture.tcl)
 
 # Floorplan targets, held against the floorplan and the placed design
 check_floorplan: $(BUILD)/2_3_pdn.odb $(BUILD)/3_place.odb
@@ -99,6 +134,14 @@ check_floorplan: $(BUILD)/2_3_pdn.odb $(BUILD)/3_place.odb
 equiv: $(BUILD)/3_place.odb
 	$(call run_stage,4_equiv,$(EQUIVALENCE) $(BUILD)/3_place.v)
 	@tail -n 1 $(BUILD)/logs/4_equiv.log
+
+# Sign-off of record: the layout to GDS, the sign-off command on it, then the project's own checks
+signoff: final
+	status=0; signoff run -j 4 $(SIGNOFF_CONFIG) || status=1; $(MAKE) -k checks || status=1; exit $$status
+
+# The README's small picture of the final layout (ImageMagick)
+pictures: $(BUILD)/6_final.png
+	convert $< -resize 640x -colors 16 PNG8:doc/images/layout.png
 
 # Reference model's own tests
 model:
@@ -115,3 +158,4 @@ ci: model
 
 clean:
 	rm -rf $(BUILD)
+include scripts/checks.mk

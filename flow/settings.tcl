@@ -36,3 +36,17 @@ set pdn_cut_pitch_m6_m7 {0.078 0.078}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*}
 set place_density 0.62
 set place_worst_paths 20
+
+# Clock tree
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_dont_use {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R ICG*_ASAP7_75t_R}
+set cts_wire_layer M5
+set cts_max_skew 45
+set cts_setup_margin 5
+set cts_hold_margin 10
+
+# Routing
+set route_setup_margin 3
+set route_hold_margin 8
+set route_fillers {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
