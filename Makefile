@@ -1,9 +1,10 @@
-# niltava_me from RTL to placement
+# niltava_me from RTL to GDS and sign-off
 
 DESIGN := niltava_me
 BUILD ?= build/$(DESIGN)
 
 # Platform, with all three thresholds and the slow corner for synthesis and placement
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ASAP7_USE_VT := RVT LVT SLVT
 CORNER := WC

@@ -41,3 +41,14 @@ the seven macros (4,574.6 um2). Each run names the commit it was made from and i
      - 109,743
      - 21,455
      - `trial_synthesis <trial_synthesis.rst>`_
+   * - first_route
+     - 96302a5 (flow), RTL of 941a5f6 without scan chains
+     - routed, extracted
+     - +24.8 (sign-off, SS)
+     - 0
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - 121,652
+     - 19,951
+     - `first_route <first_route.rst>`_
