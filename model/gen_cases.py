@@ -430,6 +430,13 @@ def case_clamp(scene):
         odd_origin[offset] = add(cu_x, 600, extents16, 1, (cu_x + 2, 598), y0=576, lambda_=20, affine_limit=2,
                                  start_mv_x=32, mvp_x=32, mvp_y=-32, cp0_x=36, cp0_y=16, cp1_x=36, cp1_y=16)
 
+    # Candidates and an affine set leaving the window at its right edge, with the clamp on over a fully clean
+    # band and with the clamp off: the window holds columns 512 to 639, and subblock 3 of the set reads 632 to 640
+    right_fields = dict(lambda_=20, affine_limit=1, start_mv_x=16 * 70, mvp_x=16 * 70,
+                        cp0_x=16 * 62 + 8, cp1_x=16 * 62 + 8)
+    right_clean = add(560, 576, [WIDTH] * 16, 1, (600, 576), **right_fields)
+    right_dirty = add(560, 704, [WIDTH] * 16, 0, (600, 704), **right_fields)
+
     # Nothing valid
     nothing = add_directed(case, picture, new_window_search(1000, 256, clamp=1, **common), [0] * 16,
                            source=picture[256:272, 1000:1016])
@@ -462,6 +469,11 @@ def case_clamp(scene):
                  first.valid and first.kinds and t[affine_clean].affine.valid)
     case.require('affine positions beyond column 8191 with the clamp on',
                  t[far_affine].affine.valid and t[far_affine].search.clamp == 1)
+    for name, index in (('clamp on', right_clean), ('clamp off', right_dirty)):
+        first_set = t[index].affine.trace[0]
+        case.require(f'integer candidates and an affine set leave the window on the right, {name}',
+                     'right' in reasons_of(t[index].integer) and t[index].translational.valid
+                     and not first_set.valid and 'right' in first_set.reasons and t[index].affine.end == 1)
     case.require('result with no valid candidate',
                  not t[nothing].translational.valid and not t[nothing].affine.valid)
     for offset, index in odd_origin.items():
