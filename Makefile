@@ -153,7 +153,7 @@ model:
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 ci: model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place check_floorplan equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/ci_early
 

@@ -52,3 +52,14 @@ the seven macros (4,574.6 um2). Each run names the commit it was made from and i
      - 121,652
      - 19,951
      - `first_route <first_route.rst>`_
+   * - first_signoff
+     - 96302a5 (RTL of 941a5f6)
+     - GDS, whole sign-off
+     - +13.3 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 2 (V0.M1.AUX.3, sampled)
+     - 125,273
+     - 20,356
+     - `first_signoff <first_signoff.rst>`_
