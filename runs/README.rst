@@ -2,8 +2,8 @@ Runs
 ====
 
 One row a run of the flow that decided something. Slacks are at SS in ns of the 889 ps clock, with the
-clocks ideal until a clock tree exists. "Area" is the standard-cell area of the synthesised netlist, without
-the seven macros (4,574.6 um2). Each run names the commit it was made from and its record.
+clocks ideal until a clock tree exists. "Cells" and "Area" (standard cells without the seven macros, 4,574.6 um2)
+are those of the synthesised netlist for the placement runs and of the final layout for the routed runs. Each run names the commit it was made from and its record.
 
 .. list-table::
    :header-rows: 1
@@ -61,5 +61,5 @@ the seven macros (4,574.6 um2). Each run names the commit it was made from and i
      - 0
      - 2 (V0.M1.AUX.3, sampled)
      - 125,273
-     - 20,356
+     - 20,232 (cells and taps, from 56.3% utilisation)
      - `first_signoff <first_signoff.rst>`_
