@@ -29,7 +29,7 @@ are those of the synthesised netlist for the placement runs and of the final lay
      - not routed
      - 114,262
      - 22,164
-     - `trial_synthesis <trial_synthesis.rst>`_
+     - `trial_synthesis <trial_synthesis.rst>`__
    * - trial_c12
      - 30015ba
      - placement
@@ -40,7 +40,7 @@ are those of the synthesised netlist for the placement runs and of the final lay
      - not routed
      - 109,743
      - 21,455
-     - `trial_synthesis <trial_synthesis.rst>`_
+     - `trial_synthesis <trial_synthesis.rst>`__
    * - first_route
      - 96302a5 (flow), RTL of 941a5f6 without scan chains
      - routed, extracted
@@ -51,7 +51,7 @@ are those of the synthesised netlist for the placement runs and of the final lay
      - 0 router violations
      - 121,652
      - 19,951
-     - `first_route <first_route.rst>`_
+     - `first_route <first_route.rst>`__
    * - first_signoff
      - 96302a5 (RTL of 941a5f6)
      - GDS, whole sign-off
@@ -62,4 +62,4 @@ are those of the synthesised netlist for the placement runs and of the final lay
      - 2 (V0.M1.AUX.3, sampled)
      - 125,273
      - 20,232 (cells and taps, from 56.3% utilisation)
-     - `first_signoff <first_signoff.rst>`_
+     - `first_signoff <first_signoff.rst>`__
