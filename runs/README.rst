@@ -61,5 +61,5 @@ are those of the synthesised netlist for the placement runs and of the final lay
      - 0
      - 2 (V0.M1.AUX.3, sampled)
      - 125,273
-     - 20,232 (cells and taps, from 56.3% utilisation)
+     - 20,234
      - `first_signoff <first_signoff.rst>`__

@@ -5,8 +5,8 @@ First whole sign-off
 flow and ``-j 4`` for the sign-off command. It rebuilt the layout from synthesis to GDS with the scan chains
 stitched and every port buffered, then ran the whole sign-off and the project's own checks. The clone did
 not sit beside the locked limits, so the lock check printed N/A in this run; it passes in the project's own
-checkout. The flow took about 18 minutes to GDS; the sign-off had run for about 1 hour 50 minutes
-when this record was written, with only the mutant, goal, fault and record checks still going.
+checkout. The flow took about 18 minutes to GDS; the sign-off took 1 hour 50 minutes and ended
+SIGNOFF FAIL with 24 checks passed.
 
 Layout: 125,273 cells (taps, fill and decap left out), core 265.3 x 166.1 um, utilisation 52.9% at the
 floorplan and 56.3% after routing. The flow's own extracted timing gave setup +7.9 ps at SS and hold
@@ -37,6 +37,13 @@ Lines of the sign-off report::
             fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 ...' at (244.12, 86.53) in
             niltava_me, (183.36, 39.02) in niltava_me; stock blocks have none
             note: the deck ran on 98 of the die's 486 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        2 of 2 items passed
+    ERROR record       0 of 1 items passed
+    figures: ... synth_cells=1.0977e+05 die_area_um2=45908 core_area_um2=44062 cell_area_um2=20234
+             wire_length_um=7.8598e+05 power_mw=70.767 period_ns=0.889 setup_slack_ns=0.01326
+             hold_slack_ns=0.008138 cu_cycle_margin=189.67
+    SIGNOFF FAIL niltava_me (not signed off): 24 passed; failed: drc, clocks, electrical, record
 
 .. list-table:: Worst slack by mode and corner (sign-off, extracted)
    :header-rows: 1
@@ -75,4 +82,5 @@ tree is 1.7 ps over its Liberty slew limit at SS, and 126 clock pins near the wi
 tree builder had sized without that load. The fix for both is a scripted repair on the routed database (a
 slew margin on scan_en, and a leaf buffer of its own for each SRAM clock pin), the next work. The third is two V0 cuts whose width differs from
 their M1 wire in the sampled DRC windows, for a reroute of those nets in the same repair stage. All three
-stand in ``signoff/pending``.
+stand in ``signoff/pending``, with the record check, which has no ``runs/signoff.csv`` to compare with
+until a whole run is made with ``--record``.

@@ -10,8 +10,8 @@ flat on ASAP7 for 1.125 GHz at the slow corner, with 12 integer SAD columns and 
 ![niltava_me, routed](doc/images/layout.png)
 
 The block is **not signed off**. In the first whole sign-off run on the routed GDS (run first_signoff)
-three checks failed on small misses (electrical, clocks, drc), which are listed in `signoff/pending`, and
-every other check that had finished passed. Leakage recovery has not started.
+24 checks passed and the run ended SIGNOFF FAIL: electrical, clocks and drc fail on small misses, and
+record has no baseline yet. All four are listed in `signoff/pending`. Leakage recovery has not started.
 
 ## Targets and results
 
@@ -54,8 +54,8 @@ a review or a failing test, named in its commit message.
 Open, listed in `signoff/pending`: one clock-gate SE pin on the scan_en tree 1.7 ps over its slew limit at
 SS, and 126 clock pins near the window banks over the 60 ps clock-slew bar at TT because the SRAM clock
 pins share an ungated leaf net. Both are for a scripted repair on the routed database.
-Two V0 cuts break a via-width rule in the sampled DRC windows (also listed). The mutant and goal checks of
-that run had not finished when these figures were written; CI's own mutant run passes at 28 of 30.
+Two V0 cuts break a via-width rule in the sampled DRC windows, and the record check has no
+`runs/signoff.csv` yet (both listed). Mutants pass in that run at 28 of 30 and 19 of 20, and so do the goals.
 Leakage recovery, the hand-off views (LEF, Liberty, SPEF) and the ECO stage are not built yet.
 
 The block is flat, one level, so the flat-timing script that a hierarchy needs does not apply: the
