@@ -1,7 +1,7 @@
 # niltava_me: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000 cells
+cells = 100000                  # twice the requirements' estimate of about 50,000 cells
 
 [limits]
 ir_drop_pct = 2.0               # per rail
@@ -98,3 +98,8 @@ min = 0
 [[goal]]
 figure = "bench_cu_interval"
 max = 2298
+
+# Outline, fixed at RTL freeze: 1.6:1 at 53% utilisation of the frozen netlist (core 265.356 x 166.050 um)
+[[goal]]
+figure = "die_area_um2"
+max = 45910
