@@ -29,14 +29,17 @@ export SYNTH_HINTS := $(BUILD)/1_synth_hints
 SOURCES := $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILES))
 CONSTRAINTS := $(SDC_FILE) constraints/$(DESIGN)_common.sdc
 MODE_CONSTRAINTS := $(CONSTRAINTS) $(SHIFT_SDC_FILE)
-LAYOUT_SCRIPTS := flow/common.tcl $(wildcard $(FLOW_HOOKS)/*)
+LAYOUT_SCRIPTS := flow/common.tcl
+
+# The hooks that each stage sources, so that a change to one reruns only the stages that use it
+hooks = $(wildcard $(addprefix $(FLOW_HOOKS)/,$(addsuffix .tcl,$(1))))
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(MACRO_LIBS)
 
 DRAW := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 MERGE_GDS := LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" CELL_GDS="$(GDS_FILES)" LAYER_TECH=$(KLAYOUT_TECH_FILE) \
 	klayout -zz -r flow/gds_merge.py
 
-.PHONY: synth floorplan place cts route final check_floorplan equiv ci model signoff pictures clean FORCE
+.PHONY: synth floorplan place cts route eco final check_floorplan equiv ci model signoff pictures clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -44,6 +47,7 @@ floorplan: $(BUILD)/2_3_pdn.odb
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
 # Each stage reads the database of the stage before it and runs again only when the content of its inputs
@@ -98,20 +102,27 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl
 
 # Clock tree, with repair in both modes at the slow and fast corners
 $(BUILD)/4_cts.inputs: $(BUILD)/3_place.odb FORCE
-	$(call inputs,$< $(MODE_CONSTRAINTS) flow/cts.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(FAST_LIBS),cts|place)
+	$(call inputs,$< $(MODE_CONSTRAINTS) flow/cts.tcl $(LAYOUT_SCRIPTS) $(call hooks,cts_options repair_design_options),$(LAYOUT_VERSION) $(FAST_LIBS),cts|place)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
 	$(call run_stage,4_cts,$(LAYOUT) flow/cts.tcl)
 
 # Routing and fill
 $(BUILD)/5_route.inputs: $(BUILD)/4_cts.odb FORCE
-	$(call inputs,$< $(MODE_CONSTRAINTS) flow/route.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(FAST_LIBS) $(RCX_RULES),route|cts|place|floorplan_signal)
+	$(call inputs,$< $(MODE_CONSTRAINTS) flow/route.tcl $(LAYOUT_SCRIPTS) $(call hooks,route_finish extract_wires),$(LAYOUT_VERSION) $(FAST_LIBS) $(RCX_RULES),route|cts|place|floorplan_signal)
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.inputs
 	$(call run_stage,5_route,$(LAYOUT) flow/route.tcl)
 
+# Repair on the routed database, for what routing leaves short of the margins
+$(BUILD)/5_3_eco.inputs: $(BUILD)/5_route.odb FORCE
+	$(call inputs,$< $(MODE_CONSTRAINTS) flow/eco.tcl $(LAYOUT_SCRIPTS) $(call hooks,extract_wires route_markers eco_repair route_finish),$(LAYOUT_VERSION) $(FAST_LIBS) $(RCX_RULES),eco|route|cts|place|floorplan_signal)
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
+	$(call run_stage,5_3_eco,$(LAYOUT) flow/eco.tcl)
+
 # Final views: database, DEF, netlist and constraints, then the GDS and a picture from the DEF
-$(BUILD)/6_final.inputs: $(BUILD)/5_route.odb FORCE
+$(BUILD)/6_final.inputs: $(BUILD)/5_3_eco.odb FORCE
 	$(call inputs,$< $(MODE_CONSTRAINTS) flow/finish.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(FAST_LIBS),final)
 
 $(BUILD)/6_final.def: $(BUILD)/6_final.inputs
@@ -148,15 +159,30 @@ pictures: $(BUILD)/6_final.png
 model:
 	python3 -m unittest discover -s model
 
-# Continuous integration: model, function checks with mutants, the flow through placement, equivalence
-# and the constraints of the placed design
+# Continuous integration: model, function checks with mutants and coverage, the flow through placement,
+# equivalence and the constraints of the placed design. The function checks and the layout run side by side
+# on their own cores, and equivalence and the early sign-off of the placed design side by side after placement.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CI_FUNCTION_CPUS ?= 8-14
+CI_EARLY_CPUS ?= 4-7
 
+.PHONY: ci_function ci_layout ci_early
 ci: model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-	$(MAKE) place check_floorplan equiv
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/ci_early
+	$(MAKE) -j 2 ci_function ci_layout
+
+ci_function:
+	taskset -c $(CI_FUNCTION_CPUS) signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants \
+		--out build/signoff/ci_function
+
+ci_layout:
+	$(MAKE) place check_floorplan
+	$(MAKE) -j 2 equiv ci_early CPUS=0-3 THREADS=4
+
+ci_early: $(BUILD)/3_place.odb
+	taskset -c $(CI_EARLY_CPUS) signoff run $(SIGNOFF_CONFIG) -j 2 --early $(BUILD)/3_place.def --out build/signoff/ci_early
 
 clean:
 	rm -rf $(BUILD)
 include scripts/checks.mk
+include scripts/paths.mk
+include scripts/handoff.mk

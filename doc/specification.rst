@@ -777,12 +777,30 @@ our budget needs the faster cells where LVT runs long. Clock buffers and clock g
 clock wires are estimated on M5 instead of the platform's default resistance. The tree builder balances gated and free branches together
 with a skew bound. A hand-built trunk is used only if all its gated nets are listed and the free branches are padded, because a trunk over
 unlisted gated nets left 84 ps of skew in those notes. The SRAM clock pins hang on the register tree, not on a separate macro tree that
-would clock them early. Registers on port paths sit near the mean clock arrival, because sign-off checks the port registers against it. The
+would clock them early (see SRAM clocking below). Registers on port paths sit near the mean clock arrival, because sign-off checks the port registers against it. The
 insertion and skew are measured by our own script at SS, TT and FF after the first clock tree, and again on the recovered database.
 
 The core as built is larger. At the plan's rate of about 56 ps for 148 um, the run to its centre takes about 82 ps, which leaves 8 ps over
 a 260 ps tree. That tree figure is for a 52,000-cell block, and ours has twice the cells, so the insertion delay is the tightest clock
 target.
+
+SRAM clocking
+-------------
+
+The SRAMs are clocked about 10 ps ahead of the mean arrival at the registers. At SS the paths into a macro (address, enables, write
+data, with 55 ps of setup once the 10% derate of the typical-only view is applied) had more than 290 ps of slack in the first
+sign-off run, and the read paths out of it (240 ps from clock to data with the derate, into the wrapper's read register beside the macro)
+more than 500 ps. Either side could therefore take an earlier or a later macro clock. Hold into a macro is the tight side, because the
+macro needs 50 ps of hold at every corner where a register needs about 10 ps, and every picosecond that the macro runs ahead of the
+registers that drive it saves a picosecond of hold padding. The macros are kept no earlier than the registers themselves run, so that
+they do not widen the skew.
+
+The clock-tree stage therefore builds the tree for the registers alone and then gives each SRAM clock pin a buffer of its own
+(BUFx4, SLVT) beside the macro. That buffer taps the register tree one level above the nearest ungated leaf, and moves up or down a level
+while the pin's arrival at SS is more than 8 ps from the target of the register mean less 10 ps, ending on the nearest level. A level
+of the tree is 20 to 30 ps, so the pins land within about 30 ps of the mean. The leaves keep their register loads only, so they drive
+what the tree builder sized them for. The wrapper's read registers stay on ordinary leaves. Our clock-tree script prints each SRAM clock
+pin's arrival against the register mean at SS, TT and FF.
 
 Scan
 ----
@@ -791,6 +809,13 @@ Full scan runs in 16 chains, stitched by location after the first global placeme
 ``reg_clk`` flops form their own chain, and no chain ends on a synchronizer's first stage. The ``clk`` chains are balanced to within one
 flop, and the ``reg_clk`` chain is no longer than they are. With the 23,984 flops of the synthesis, nearly all on ``clk``, the 15
 ``clk`` chains hold about 1,600 each.
+
+``scan_en`` reaches 24,016 SE pins of scan flops and 513 SE pins of clock gates. Its buffer tree is built in the clock-tree stage, with
+the other design-rule repairs of that stage, to 20% below each pin's slew limit (256 ps against the 320 ps limit of the SE pins at SS).
+The net is kept untouched until then, so that no repair at placement leaves a tree sized without the margin. The margin covers the step
+from wires estimated in the clock-tree stage to wires extracted after routing, and the difference between our extraction and sign-off's.
+A tree sized with no margin ended 1.7 ps over the limit at one clock-gate SE pin in the first sign-off run. The repair stage on the routed
+database reads every pin again, with the case analysis lifted, and repairs any that comes within 10% of its limit.
 
 Power grid and IR drop
 ======================

@@ -110,9 +110,24 @@ proc check_constraints {stage} {
 }
 
 # Hooks hold the steps that only one router has; the flow runs without them.
+proc has_hook {name} {
+    expr {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]}
+}
+
 proc run_hook {name} {
-    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+    if {[has_hook $name]} {
         uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
+}
+
+# Extracted wires for the timer, through a SPEF unless the router has its own way
+proc extract_wires {stage} {
+    if {[has_hook extract_wires]} {
+        run_hook extract_wires
+    } else {
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $::reports/$stage.spef
+        read_spef $::reports/$stage.spef
     }
 }
 

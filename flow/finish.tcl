@@ -1,7 +1,7 @@
 # Final views of niltava_me
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage_scenes 5_route
+load_stage_scenes 5_3_eco
 
 save_stage 6_final
 write_def $build/6_final.def

@@ -36,7 +36,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# Core 1.6 times as wide as tall, rounded up to whole sites and rows
+# Core and die, fixed at RTL freeze
+# The outline was sized once from the frozen netlist (53% utilisation with scan flops, 1.6:1) and is kept,
+# so a later synthesis of the same RTL cannot move the pins or the macros.
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} {
@@ -45,10 +47,11 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $floorplan_utilisation}]
-set core_height [expr {sqrt($core_area / $floorplan_aspect)}]
-set core_width [expr {ceil($floorplan_aspect * $core_height / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+lassign $floorplan_core core_width core_height
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "floorplan: core $core_width x $core_height um is not whole sites and rows"
+}
 set margin_x [expr {ceil($floorplan_core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($floorplan_core_margin / $row_height) * $row_height}]
 set core_left $margin_x

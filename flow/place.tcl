@@ -6,6 +6,10 @@ check_constraints 3_place
 source $::env(SET_RC_TCL)
 set_dont_use $place_dont_use
 
+# scan_en keeps its loads until the clock-tree stage builds its tree to a slew margin, so that no repair here
+# leaves a tree sized without one.
+set_dont_touch [get_nets scan_en]
+
 global_placement -timing_driven -density $place_density
 
 source flow/scan_stitch.tcl

@@ -38,7 +38,7 @@ save_stage 5_1_global_route
 
 # Detailed route
 detailed_route -output_drc $reports/5_2_detailed_route.drc.rpt -verbose 1
-run_hook route_repair
+run_hook route_finish
 
 # Fill
 filler_placement $route_fillers
@@ -46,8 +46,7 @@ check_placement -verbose
 save_stage 5_route
 
 # Timing on extracted wires
-set_extraction_rules_file $::env(RCX_RULES)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_wires 5_route
 report_scenes 5_route
 report_census 5_route
 report_checks -scene slow -path_delay max -group_path_count $place_worst_paths -endpoint_path_count 1 \

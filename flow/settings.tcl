@@ -14,6 +14,7 @@ set synth_clock_gate_bits {4 32}
 # Floorplan
 set floorplan_utilisation 0.53
 set floorplan_aspect 1.6
+set floorplan_core {265.356 166.050}
 set floorplan_core_margin 2.0
 set floorplan_channel 16.0
 set floorplan_macro_halo 2.0
@@ -45,8 +46,18 @@ set cts_wire_layer M5
 set cts_max_skew 45
 set cts_setup_margin 5
 set cts_hold_margin 10
+set cts_slew_margin 20
+set cts_sram_buffer BUFx4_ASAP7_75t_SL
+set cts_sram_buffer_offset 2.5
+set cts_sram_lead 10
+set cts_sram_tolerance 8
 
 # Routing
 set route_setup_margin 3
 set route_hold_margin 8
 set route_fillers {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Repair on the routed database
+set eco_setup_margin 3
+set eco_hold_margin 8
+set eco_slew_margin 10

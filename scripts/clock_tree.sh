@@ -4,6 +4,7 @@ set -uo pipefail
 build=${FLOW_BUILD:-build/niltava_me}
 most_insertion=350
 most_skew=80
+srams=7
 
 fail() {
     echo "clock_tree FAIL $*"
@@ -24,12 +25,16 @@ for corner in SS TT FF; do
     CHECK_DB=$design CLOCK_TREE_CORNER=$corner CLOCK_TREE_WORK=$work CORNER_LIBS=${!libraries} \
         $LAYOUT scripts/clock_tree.tcl > "$work/$corner.log" 2>&1
     grep -q '^sinks' "$work/$corner.log" || { tail -n 20 "$work/$corner.log"; fail "no clock arrivals at $corner (log in $work/$corner.log)"; }
-    results+=("$(grep -E '^(sinks|parasitics|unclocked)' "$work/$corner.log")")
+    results+=("$(grep -E '^(sinks|parasitics|unclocked|sram)' "$work/$corner.log")")
 done
 
-printf '%s\n' "${results[@]}" | awk -v most_insertion=$most_insertion -v most_skew=$most_skew '
+printf '%s\n' "${results[@]}" | awk -v most_insertion=$most_insertion -v most_skew=$most_skew -v srams=$srams '
     $1 == "parasitics" { sub(/^parasitics [A-Z]+ /, ""); source = $0 }
     $1 == "unclocked" && $3 > 0 { misses = misses sprintf(", %d clock pins without a clock at %s", $3, $2) }
+    $1 == "sram" {
+        sram_count[$2]++
+        printf "%-3s %-8s SRAM %s at %6.1f ps, register mean %6.1f ps, %+6.1f ps\n", $2, $3, $7, $4, $5, $6
+    }
     $1 == "sinks" {
         skew = $6 - $5
         printf "%-3s %-8s %6d sinks, insertion %6.1f ps, skew %5.1f ps (earliest %s, latest %s)\n", $2, $3, $4, $6, skew, $7, $8
@@ -43,6 +48,10 @@ printf '%s\n' "${results[@]}" | awk -v most_insertion=$most_insertion -v most_sk
         }
     }
     END {
+        split("SS TT FF", corners, " ")
+        for (i = 1; i <= 3; i++) {
+            if (sram_count[corners[i]] != srams) misses = misses sprintf(", %d SRAM clock pins at %s, %d expected", sram_count[corners[i]], corners[i], srams)
+        }
         if (late != "") misses = misses ", insertion over at" late
         if (spread != "") misses = misses ", skew over at" spread
         printf "clock_tree %s clk insertion%s ps (at most %d), skew%s ps (at most %d)%s, %s%s\n",

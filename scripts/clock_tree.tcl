@@ -49,8 +49,11 @@ if {$spef ne ""} {
     set parasitics "estimated from placement"
 }
 
-# Rising arrival at each sink, grouped by clock
+# Rising arrival at each sink, grouped by clock, with the SRAM clock pins apart
 set arrivals {}
+set srams {}
+set register_sum {}
+set register_count {}
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
     set clocks [get_property $pin clocks]
@@ -58,7 +61,15 @@ foreach pin [all_registers -clock_pins] {
         incr unclocked
         continue
     }
-    dict lappend arrivals [get_full_name $clocks] [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+    set clock [get_full_name $clocks]
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend arrivals $clock [list $arrival [get_full_name $pin]]
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        dict lappend srams $clock [list $arrival [get_full_name $pin]]
+    } else {
+        dict set register_sum $clock [expr {[dict exists $register_sum $clock] ? [dict get $register_sum $clock] + $arrival : $arrival}]
+        dict incr register_count $clock
+    }
 }
 puts "parasitics $corner $parasitics"
 puts "unclocked $corner $unclocked"
@@ -67,4 +78,13 @@ dict for {clock sinks} $arrivals {
     lassign [lindex $sinks 0] earliest first
     lassign [lindex $sinks end] latest last
     puts [format "sinks %s %s %d %.1f %.1f %s %s" $corner $clock [llength $sinks] $earliest $latest $first $last]
+}
+
+# SRAM clock pins against the mean of the registers of their clock
+dict for {clock pins} $srams {
+    set mean [expr {[dict get $register_sum $clock] / [dict get $register_count $clock]}]
+    foreach pin $pins {
+        lassign $pin arrival name
+        puts [format "sram %s %s %.1f %.1f %+.1f %s" $corner $clock $arrival $mean [expr {$arrival - $mean}] $name]
+    }
 }
