@@ -148,8 +148,9 @@ equiv: $(BUILD)/3_place.odb
 	@tail -n 1 $(BUILD)/logs/4_equiv.log
 
 # Sign-off of record: the layout to GDS, the sign-off command on it, then the project's own checks
+# SIGNOFF_ARGS passes options such as --record or --release to the sign-off command.
 signoff: final
-	status=0; signoff run -j 4 $(SIGNOFF_CONFIG) || status=1; $(MAKE) -k checks || status=1; exit $$status
+	status=0; signoff run -j 4 $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) || status=1; $(MAKE) -k checks || status=1; exit $$status
 
 # The README's small picture of the final layout (ImageMagick)
 pictures: $(BUILD)/6_final.png
