@@ -733,7 +733,9 @@ Pin ranges are measured along the die edge from its south or west end.
      - South, 67.4 to 134.7 um
 
 The commands and source samples put 196 pins on 74.7 um of the west edge, about 0.38 um a pin, and the refill pins get about 0.64 um a
-pin over the window banks. Signals route on M1 to M7.
+pin over the window banks. The block owns M1 to M7. The router's wires use M2 to M7, and on M1 it only reaches the cells'
+pins, because a router wire on M1 runs through the pins and widens them over the cells' own V0 cuts, which the kit's rules
+forbid.
 
 Placement
 ---------

@@ -5,7 +5,7 @@ load_stage_scenes 5_route
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $cts_wire_layer
 set_dont_use $place_dont_use
-set_routing_layers -signal $floorplan_signal_layers
+set_routing_layers -signal $route_signal_layers
 
 # Timing and limits on extracted wires
 extract_wires 5_3_eco_before

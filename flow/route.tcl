@@ -6,7 +6,7 @@ load_stage_scenes 4_cts
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $cts_wire_layer
 set_dont_use $place_dont_use
-set_routing_layers -signal $floorplan_signal_layers
+set_routing_layers -signal $route_signal_layers
 
 # Global route
 # global_route stops on overflow, so a congested placement never reaches the detailed router.

@@ -53,6 +53,9 @@ set cts_sram_lead 10
 set cts_sram_tolerance 8
 
 # Routing
+# Router wires start at M2. On M1 the router drew wires through the cells' pins, which widened M1 over their V0
+# cuts and left a corner-spacing knot that no rerouting cleared.
+set route_signal_layers M2-M7
 set route_setup_margin 3
 set route_hold_margin 8
 set route_fillers {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
