@@ -39,8 +39,12 @@ DRAW := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 MERGE_GDS := LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" CELL_GDS="$(GDS_FILES)" LAYER_TECH=$(KLAYOUT_TECH_FILE) \
 	klayout -zz -r flow/gds_merge.py
 
-.PHONY: synth floorplan place cts route eco final check_floorplan equiv ci model signoff pictures clean FORCE
+.PHONY: all synth floorplan place cts route eco final check_floorplan equiv ci model signoff pictures clean FORCE
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+# The closed layout, its leakage recovery and the hand-off views
+all: final recover handoff
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_pdn.odb
@@ -147,10 +151,18 @@ equiv: $(BUILD)/3_place.odb
 	$(call run_stage,4_equiv,$(EQUIVALENCE) $(BUILD)/3_place.v)
 	@tail -n 1 $(BUILD)/logs/4_equiv.log
 
-# Sign-off of record: the layout to GDS, the sign-off command on it, then the project's own checks
-# SIGNOFF_ARGS passes options such as --record or --release to the sign-off command.
-signoff: final
-	status=0; signoff run -j 4 $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) || status=1; $(MAKE) -k checks || status=1; exit $$status
+# Sign-off of record: the closed layout to GDS, its leakage recovery and hand-off views, the sign-off command on
+# both databases, then the project's own checks on both layouts. SIGNOFF_ARGS and RECOVERED_SIGNOFF_ARGS pass
+# options such as --record or --release to the sign-off command.
+RECOVERED_SIGNOFF_CONFIG := signoff/$(DESIGN)_recovered.toml
+
+signoff: final recover handoff
+	status=0; \
+	signoff run -j 4 $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) || status=1; \
+	signoff run -j 4 $(RECOVERED_SIGNOFF_ARGS) $(RECOVERED_SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks_recovered || status=1; \
+	exit $$status
 
 # The README's small picture of the final layout (ImageMagick)
 pictures: $(BUILD)/6_final.png
@@ -187,3 +199,4 @@ clean:
 include scripts/checks.mk
 include scripts/paths.mk
 include scripts/handoff.mk
+include eco/eco.mk
