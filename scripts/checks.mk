@@ -39,7 +39,7 @@ clock_tree:
 	$(call run_check,clock_tree,LAYOUT="$(LAYOUT)" $(CORNER_LIBS) scripts/clock_tree.sh $(FINAL_LAYOUT),^(SS|TT|FF) |^clock_tree )
 
 vt_census:
-	$(call run_check,vt_census,CHECK_DB=$(FINAL_NETLIST) $(LAYOUT) scripts/vt_census.tcl,^(RVT|LVT|SLVT|other) |^vt_census )
+	$(call run_check,vt_census,CHECK_DB=$(FINAL_NETLIST) $(LAYOUT) scripts/vt_census.tcl,^(RVT|LVT|SLVT|other) |^unit |^vt_census )
 
 utilization:
 	$(call run_check,utilization,LAYOUT="$(LAYOUT)" scripts/utilization.sh $(FLOORPLAN_LAYOUT) $(PLACED_LAYOUT) \

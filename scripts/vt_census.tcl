@@ -11,13 +11,19 @@ if {[catch {load_design $design_path} block]} {
 
 set census {R 0 L 0 SL 0}
 set other 0
+set units {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [is_physical $master]} {
         continue
     }
+
+    # Cells that the flow adds at the top (ports, clock tree, repairs) count under "top"
+    set unit top
+    regexp {^(u_[A-Za-z0-9_]+)[./]} [$inst getName] -> unit
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
         dict incr census $vt
+        dict incr units "$unit $vt"
     } else {
         incr other
     }
@@ -34,6 +40,14 @@ foreach {vt name} {R RVT L LVT SL SLVT} {
 }
 if {$other} {
     puts [format "%-5s %7d cells" other $other]
+}
+foreach unit [lsort -unique [lmap key [dict keys $units] { lindex $key 0 }]] {
+    set row [format "unit %-15s" $unit]
+    foreach vt {R L SL} {
+        set count [expr {[dict exists $units "$unit $vt"] ? [dict get $units "$unit $vt"] : 0}]
+        append row [format " %3sVT %6d" $vt $count]
+    }
+    puts $row
 }
 
 set misses {}
