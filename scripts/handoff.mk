@@ -128,3 +128,29 @@ handoff_test: $(VIEW).lef $(VIEW).v $(VIEW).sdc $(VIEW).gds $(foreach corner,$(V
 	$(call handoff_failure,handoff_gds_other_top,$(call gds_check,$(BAD_VIEWS)/other_top.gds),handoff_gds FAIL top cells .*other_top_)
 	@sed -E 's/^(create_clock -name clk .*)\[get_ports \{clk\}\]/\1[get_ports {clk_pad}]/' $(VIEW).sdc > $(BAD_VIEWS)/no_clk_port.sdc
 	$(call handoff_failure,handoff_sdc_no_clk_port,$(call sdc_check,SS,$(BAD_VIEWS)/no_clk_port.sdc,$(BAD_VIEWS)),handoff_sdc FAIL SS constraints)
+
+# Port timing of the Liberty models
+# Each model is timed in a top of its own, with inputs arriving at the mean clock arrival at the block's registers
+# plus their budget. The mean comes from a session on the netlist and SPEF of the same corner, with the constraints
+# that sign-off reads. Setup counts at SS and hold at FF. The views are timed as they stand, without asking make
+# to bring them up to date, and a missing one fails the step that reads it.
+PORT_TIMING_SDC ?= $(SDC_FILE)
+PORT_TIMING_WORK ?= $(VIEWS_BUILD)/port_timing
+
+port_timing_log = $(PORT_TIMING_WORK)/$(1)$(if $(2),_$(2)).log
+port_timing_step = PORT_TIMING_STEP=$(1) PORT_TIMING_CORNER=$(2) PORT_TIMING_LIBS="$($(2)_VIEW_LIBS)" PORT_TIMING_VIEW=$(VIEW) \
+	PORT_TIMING_SDC=$(PORT_TIMING_SDC) PORT_TIMING_WORK=$(PORT_TIMING_WORK) $(TIMER) scripts/port_timing.tcl \
+	> $(port_timing_log) 2>&1 || { grep '^port_timing' $(port_timing_log) \
+	|| { tail -n 20 $(port_timing_log); echo "port_timing FAIL $(1) $(2): no result"; }; exit 1; }
+
+.PHONY: port_timing
+
+port_timing:
+	@mkdir -p $(PORT_TIMING_WORK)
+	@rm -f $(PORT_TIMING_WORK)/*.txt
+	@$(call port_timing_step,arrival,SS)
+	@$(call port_timing_step,model,SS)
+	@$(call port_timing_step,arrival,FF)
+	@$(call port_timing_step,model,FF)
+	@$(call port_timing_step,summary,)
+	@grep '^port_timing' $(PORT_TIMING_WORK)/summary.log
