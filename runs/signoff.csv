@@ -1,0 +1,19 @@
+name,figure,value
+niltava_me,bench_cu_cycles,1993
+niltava_me,bench_cu_interval,1678
+niltava_me,bench_cu_latency,7275
+niltava_me,bench_sad_columns,12
+niltava_me,cell_area_um2,20145.9
+niltava_me,core_area_um2,44062.4
+niltava_me,cu_cycle_margin,189.667
+niltava_me,die_area_um2,45907.9
+niltava_me,excepted_endpoints,120
+niltava_me,exceptions,9
+niltava_me,hold_slack_ns,0.010183
+niltava_me,max_delays_ns,14.889
+niltava_me,period_ns,0.889
+niltava_me,power_mw,71.204
+niltava_me,setup_slack_ns,0.025107
+niltava_me,synth_cells,109769
+niltava_me,timed_endpoints,97918
+niltava_me,wire_length_um,771474
