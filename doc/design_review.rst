@@ -5,12 +5,13 @@ niltava_me design review
 The architecture was reviewed before any design work by reviewers who had no part in it and worked concrete cases through it. The
 corrected plan was reviewed a second time, and one more fault (finding 16) turned up while the group spans were derived for the
 specification. Finding 17 turned up when the affine subblock positions of the RTL were checked against the host rule. Findings 1 to 16
-are fixed in the specification or the interface specification.
+are fixed in the specification or the interface specification. Findings 18 to 20 came from the first whole sign-off of the layout, and
+are fixed in the clock-tree and routing stages.
 
 A status of "passes" means that every check in that row has run on this design and passed. The bench runs pass in Verilator at C = 12
 and C = 16, the RTL assertions are active in every bench run, all 51 unit tests of the reference model pass, and the case generator's
-condition checks pass for every case. "Planned" means that a check in the row is later work and has not run. Finding 17 is open, and
-its status gives what the bench reports on it.
+condition checks pass for every case. "Planned" means that a check in the row is later work and has not run. Run closure is the
+whole sign-off of the closed layout from a clean checkout of commit acd76ef.
 
 .. list-table::
    :header-rows: 1
@@ -177,4 +178,32 @@ its status gives what the bench reports on it.
      - ``sb_xi`` and ``sb_yi`` are 16 bits wide, as the other sample coordinates are (specification, Affine search).
      - Bench run clamp, whose search at cu_x = 1,900 with cp0 = cp1 = (131,071, 0), the clamp on and F = 1,950 fails on the 14-bit
        RTL (result beat 21) and passes on the 16-bit one.
+     - passes
+   * - 18
+     - SRAM clock pins on ordinary leaves. After the tree was built, each of the seven SRAM clock pins was hung on the nearest
+       ungated leaf net, 26 to 52 um away. Those leaves had been sized without the macro load, so 126 register clock pins on them
+       reached 89.5 ps of slew at TT against the 60 ps bar, and the macros were clocked 60 to 110 ps after the register mean.
+     - moderate
+     - Each SRAM clock pin gets a buffer of its own at the macro, driven from the tree level whose arrival at SS is nearest to the
+       register mean less 10 ps. The macros sit just ahead of the registers, because their read path out is longer than the
+       address and write-data setup into them (specification, SRAM clocking).
+     - Run closure: sign-off clocks check at every corner. Clock-tree script on the closing layout, which prints each SRAM's
+       arrival against the register mean at SS, TT and FF.
+     - passes
+   * - 19
+     - The ``scan_en`` tree had no slew margin. It was buffered by the repair after placement with no margin, and one clock-gate SE
+       pin read 321.7 ps at SS against its Liberty limit of 320 ps, in both modes.
+     - minor
+     - The clock-tree stage builds the tree with a slew margin of 20%, so that no pin of the net comes within a fifth of its limit at
+       SS after routing (specification, Scan).
+     - Run closure: sign-off electrical check in func and shift.
+     - passes
+   * - 20
+     - V0 cuts under widened M1. The router drew signal wires on M1 through cell pins, which widened M1 over the cells' own V0
+       cuts and broke the kit's rule that a V0 cut and its M1 are of one width (two markers in the drawn windows, six over the
+       whole die). The same M1 wiring left one corner-spacing marker that no rerouting cleared.
+     - moderate
+     - Router wires use M2 to M7, and M1 carries only the cells' pins (specification, Pins).
+     - Run closure: sign-off drc check with its own draw and the draws of seeds 2 and 3, routing check. The router's own check
+       after detailed routing and after the repair stage.
      - passes

@@ -63,3 +63,36 @@ are those of the synthesised netlist for the placement runs and of the final lay
      - 125,273
      - 20,234
      - `first_signoff <first_signoff.rst>`__
+   * - route_m1
+     - c1ed77e (flow), RTL of 941a5f6
+     - routed, repair stage, extracted (flow)
+     - +9.7 (flow, SS)
+     - 0
+     - +8.2 (flow, FF)
+     - 0
+     - 1 router marker (corner spacing, M1); 6 V0.M1.AUX.3 over the whole die
+     - 122,688
+     - 20,032
+     - `closure <closure.rst>`__
+   * - route_m2
+     - f2a9fa0 (flow), RTL of 941a5f6
+     - routed, repair stage, extracted (flow)
+     - +17.5 (flow, SS)
+     - 0
+     - +10.3 (flow, FF)
+     - 0
+     - 0 router markers; 0 V0.M1.AUX.3 over the whole die
+     - 123,762
+     - 20,146
+     - `closure <closure.rst>`__
+   * - closure
+     - acd76ef (RTL of 941a5f6)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +25.1 (sign-off, SS)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0
+     - 0 in the drawn windows of three draws
+     - 123,762
+     - 20,146
+     - `closure <closure.rst>`__
