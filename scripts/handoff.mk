@@ -143,7 +143,7 @@ port_timing_step = PORT_TIMING_STEP=$(1) PORT_TIMING_CORNER=$(2) PORT_TIMING_LIB
 	> $(port_timing_log) 2>&1 || { grep '^port_timing' $(port_timing_log) \
 	|| { tail -n 20 $(port_timing_log); echo "port_timing FAIL $(1) $(2): no result"; }; exit 1; }
 
-.PHONY: port_timing
+.PHONY: port_timing port_timing_test
 
 port_timing:
 	@mkdir -p $(PORT_TIMING_WORK)
@@ -154,3 +154,11 @@ port_timing:
 	@$(call port_timing_step,model,FF)
 	@$(call port_timing_step,summary,)
 	@grep '^port_timing' $(PORT_TIMING_WORK)/summary.log
+
+# Port timing must fail with the refill budget 300 ps larger than the block allows
+port_timing_test:
+	@mkdir -p $(BAD_VIEWS)
+	@sed -e 's/^set refill_budget .*/set refill_budget 780/' -e 's|\[file dirname \[info script\]\]|$(CURDIR)/constraints|' \
+		$(SDC_FILE) > $(BAD_VIEWS)/refill_late.sdc
+	$(call handoff_failure,port_timing_refill_late,$(MAKE) --no-print-directory port_timing PORT_TIMING_SDC=$(BAD_VIEWS)/refill_late.sdc \
+		PORT_TIMING_WORK=$(BAD_VIEWS)/port_timing,port_timing FAIL summary: refill below 0)
