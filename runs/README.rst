@@ -96,3 +96,47 @@ are those of the synthesised netlist for the placement runs and of the final lay
      - 123,762
      - 20,146
      - `closure <closure.rst>`__
+   * - drc_seed2, drc_seed3
+     - f2a9fa0 (same closed DEF as closure)
+     - drc check alone, ``--seed 2`` and ``--seed 3``
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 in 98 of 486 windows each
+     - 123,762
+     - 20,146
+     - `closure <closure.rst>`__
+   * - recovery
+     - 08dcee2 (clean checkout; 08ba64f gave the same)
+     - leakage recovery of the closed database, extracted (flow)
+     - +3.0 (flow, SS)
+     - 0
+     - +10.3 (flow, FF)
+     - not changed
+     - no net rerouted
+     - 123,762
+     - 20,146
+     - `recovery <recovery.rst>`__
+   * - recovered_record
+     - 48e109d (recovered database)
+     - sign-off ``--record --only`` the checks with recorded figures
+     - +2.4 (sign-off, SS)
+     - 0
+     - +10.0 (sign-off, FF)
+     - not changed
+     - not run
+     - 123,762
+     - 20,146
+     - `release_1_0 <release_1_0.rst>`__
+   * - release_1_0
+     - 1766aba (recovered database)
+     - GDS, whole sign-off with the release bars, SIGNOFF PASS
+     - +2.4 (sign-off, SS)
+     - 0
+     - +10.0 (sign-off, FF)
+     - not changed
+     - 0 in the drawn windows
+     - 123,762
+     - 20,146
+     - `release_1_0 <release_1_0.rst>`__

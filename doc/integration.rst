@@ -1,0 +1,267 @@
+============================
+niltava_me integration notes
+============================
+
+niltava_me is the gradual-decoding-refresh motion search unit of the encoder, and the chip carries sixteen of them, one per 1080p60
+session. Each is a flat ASAP7 hard block of 123,762 cells and seven SRAM macros. It takes commands and source samples on its west
+edge and window refill on its north edge, and returns results on its east edge. The core runs on ``clk`` at 1.125 GHz, and the register
+port runs on its own ``reg_clk`` at 250 MHz. What is seen at the ports is specified in the interface specification.
+
+We hand over the leakage-recovered database of release 1.0 (commit 1766aba). It is the closed layout with logic cells moved toward RVT,
+and its placement, wires, pins and clock tree are those of the closed layout. Run closure, the whole sign-off of the closed database,
+and run release_1_0, the whole sign-off of the recovered one with the release bars, both ended SIGNOFF PASS. The other figures come from the build of commit 08ba64f, and each names the
+make target that produced it.
+
+Outline and pins
+================
+
+The die is 269.460 x 170.370 um, and the core is 265.356 x 166.050 um with its origin at (2.052, 2.160) um. Signal wires use M2 to M7,
+and M1 carries only the pins of the cells and the supply rails. The block owns M1 to M7, and the abstract blocks all seven layers over
+the whole die, so the chip routes across the block on M8 and above. Pins on the west and east edges are on M4, and pins on the north
+and south edges are on M5. A span is measured along the edge from its south end (west and east edges) or from its west end (north and
+south edges). The table is read from the abstract of the views of commit 08ba64f (make handoff), and the recovery left every pin where
+the closed layout put it.
+
+=====  =====  ==============================================================================  ====  ==============
+Edge   Layer  Signals                                                                         Pins  Span (um)
+=====  =====  ==============================================================================  ====  ==============
+West   M4     ``cmd_valid``, ``cmd_ready``, ``cmd_data``                                      130   122.2 to 167.2
+West   M4     ``src_valid``, ``src_ready``, ``src_data``                                      66    100.7 to 122.1
+West   M4     ``rst_n``                                                                       1     31.0
+West   M4     ``clk``                                                                         1     14.5
+West   M4     ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_ack``  9     3.5 to 4.4
+North  M5     ``refill_valid``, ``refill_ready``, ``refill_data``                             130   67.5 to 126.5
+East   M4     ``res_valid``, ``res_ready``, ``res_data``                                      130   85.5 to 129.0
+South  M5     ``reg_wdata``, ``reg_rdata``                                                    64    3.1 to 67.3
+South  M5     ``scan_en``, ``scan_in``, ``scan_out``                                          33    67.4 to 134.7
+=====  =====  ==============================================================================  ====  ==============
+
+That makes 564 signal pins. The register port, both clocks and both resets sit at the southwest corner, where the clock spine of the
+encoder ends.
+
+Views
+=====
+
+The views are built from the recovered database in ``build/niltava_me_recovered/`` into ``build/niltava_me_views/``, and the port
+timing below is measured on them::
+
+    make recover
+    make handoff
+    make port_timing
+
+==============================================  ===============================================================================
+File                                            Contents
+==============================================  ===============================================================================
+``niltava_me.gds``                              Merged layout, a copy of the one that the recovery writes
+``niltava_me.lef``                              Abstract with the pins on the die edge, VDD and VSS on M7, and M1 to M7 blocked
+``niltava_me.v``                                Verilog netlist without filler and tap cells
+``niltava_me_SS.lib``, ``niltava_me_FF.lib``    Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), mode func
+``niltava_me_SS.spef``, ``niltava_me_FF.spef``  Parasitics of the routed layout at each corner, as the flow extracts them
+``niltava_me.sdc``                              Functional constraints of the recovered database, without ``set_driving_cell``
+``pin_map.txt``                                 Pins by edge, layer and direction, read from the LEF
+==============================================  ===============================================================================
+
+Each Liberty model is written in a session of its own, at one corner and in mode func. It comes from the SDC of the database with the
+``set_driving_cell`` lines taken out, because the model would otherwise count the driver of the clock port into each arc. The SDC of the
+views is that same file. Its port delays name a register clock pin inside the block as ``-reference_pin``
+(``u_src.g_cu_word[16].samples[0]$_DFF_P_/CLK`` for ``clk`` and ``u_reg_rst_sync.meta$_DFF_P_/CLK`` for ``reg_clk``), so it serves to
+time the netlist with its SPEF, not the Liberty model. Note that the ``area`` of the models is not the die area. The LEF gives the
+outline.
+
+``make handoff`` reads every view back before it copies anything. The abstract and each model are placed in a small top on the routing
+tracks, and each pin is routed. The constraints are timed with the netlist and the SPEF of each corner, and the GDS is checked against
+the die of the abstract and the cells of the netlist. Every read-back passed on the views of commit 08ba64f. ``make handoff_test`` feeds
+each read-back a bad input on which it must fail. The LEF and the two Liberty files are also committed under ``views/``. The copies
+there are those of the recovered database, equal to the ones that ``make handoff`` builds, and release_1_0 compares the two.
+
+Clocks
+======
+
+===========  ===========  ==================  ==========  =======================
+Clock        Port         Mode func           Mode shift  Relation
+===========  ===========  ==================  ==========  =======================
+``clk``      ``clk``      889 ps (1.125 GHz)  10 ns
+``reg_clk``  ``reg_clk``  4.0 ns (250 MHz)    10 ns       asynchronous to ``clk``
+===========  ===========  ==================  ==========  =======================
+
+The chip clock tree sees each clock pin as one sink and balances it against the other fifteen units. For that it needs the insertion
+delay inside the block. The specification holds the ``clk`` tree to at most 350 ps of insertion and 80 ps of skew at every corner. The
+Liberty models carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, and they should be timed with
+propagated clocks.
+
+======================================  ==============  ============  ==============  ================================================
+Figure (ps)                             SS              TT            FF              Source
+======================================  ==============  ============  ==============  ================================================
+``clk`` insertion, latest sink          302.3           237.0         203.0           clock-tree script in release_1_0
+``clk`` skew                            39.7            29.6          25.9            clock-tree script in release_1_0
+``clk`` mean arrival at the registers   268.5           not measured  181.6           make port_timing on the views of commit 08ba64f
+``clk`` tree in the model, min to max   236.0 to 288.2  no model      164.5 to 194.4  views of commit 08ba64f (make handoff)
+``reg_clk`` insertion and skew          72.9 and 2.7    55.1 and 1.9  46.2 and 1.8    clock-tree script in release_1_0
+``reg_clk`` mean arrival                69.3            not measured  44.4            make port_timing on the views of commit 08ba64f
+======================================  ==============  ============  ==============  ================================================
+
+Insertion and skew come from our clock-tree script (``make checks_recovered`` after run release_1_0) with sign-off's SPEF of the
+recovered layout, over all 23,955 register and SRAM clock pins of ``clk`` and the 68 of ``reg_clk``. Run closure gave the same figures
+on the closed layout, because the recovery leaves the tree alone.
+
+The mean arrival is the reference of the port budgets below. It is the mean over the register clock pins (macros and clock gates left
+out) of the midpoint between early and late arrival, with the block's constraints, as sign-off takes it. The model is measured
+differently and reads lower. It starts from a sharp edge at the clock pin (its table at zero transition), whereas the script starts from
+a ``BUFx4`` driving the pin as the SDC of the block sets.
+
+The SRAM clock pins hang on the register tree. Each has a buffer of its own beside the macro, which taps the tree at the level that
+clocks the macro nearest to 10 ps ahead of the mean arrival at the registers, because hold into a macro is tighter than hold into a
+register (specification, SRAM clocking). In release_1_0 the seven pins lie between 15.2 ps ahead of and 13.3 ps behind that
+mean at SS.
+
+``reg_clk`` is asynchronous to ``clk``, and the two must be declared asynchronous at the top. Every crossing is a synchronised bit or a
+bus held by a four-phase handshake. The case of a reset during a configuration transfer relies on ``clk`` being much faster than
+``reg_clk`` (the core answers within three ``clk`` cycles, and the register side waits at least four ``reg_clk`` cycles). ``reg_clk``
+must therefore stay well below ``clk``, as it does at 250 MHz against 1.125 GHz.
+
+Port timing
+===========
+
+Every valid/ready port is registered inside the block, and no path runs combinationally from an input to an output. Each budget is the
+delay allowed outside the block, counted from the mean clock arrival at the block's registers, and it holds for both directions of the
+interface. Minimum delays are 0. For example, ``refill_data`` launched by a fetch-engine flop that is clocked together with our
+registers must reach our pins within 480 ps, which leaves the block 889 - 27 - 480 = 382 ps for its input path and setup at SS.
+
+``make port_timing`` times each model in a small top of its own, one corner a session. The top has propagated clocks, a
+``BUFx4_ASAP7_75t_R`` driving each input, 5 fF on each output, 27 ps of setup and 8 ps of hold uncertainty, and ``clk`` and ``reg_clk``
+asynchronous. Each input arrives at the mean clock arrival of that corner plus its budget, and each output is required by the next mean
+arrival less its budget. The mean is measured in a separate session on the netlist and SPEF of the views. The table gives the worst
+slack over both directions of each interface, setup at SS and hold at FF, from ``make port_timing`` on the views of commit 08ba64f.
+Adding the setup slack to the budget gives the largest budget that the model accepts, 549 ps for window refill for example. No port
+path passes through an SRAM, so these figures do not rest on the SRAM models.
+
+================  ==============  ===========  ======  ====================  ===================
+Interface         Ports           Clock        Budget  Setup slack SS (ps)   Hold slack FF (ps)
+================  ==============  ===========  ======  ====================  ===================
+Window refill     ``refill_*``    ``clk``      480 ps  69.0                  36.6
+Commands          ``cmd_*``       ``clk``      355 ps  116.3                 37.6
+Source samples    ``src_*``       ``clk``      355 ps  63.6                  45.5
+Results           ``res_*``       ``clk``      400 ps  63.4                  33.7
+Register port     ``reg_*``       ``reg_clk``  2.0 ns  1,612.6               19.0
+================  ==============  ===========  ======  ====================  ===================
+
+The worst slack over the whole block is +3.0 ps of setup at SS and +10.3 ps of hold at FF in the read-back of the views of commit
+08ba64f (make handoff), which times the netlist with the SPEF of the views. In release_1_0, sign-off gives +2.4 ps of setup at SS and
++10.0 ps of hold at FF.
+
+The scan ports have 40% of the period of the clock that times their chain, in both modes. ``scan_en`` has no arc in the models, because
+mode func holds it at 0.
+
+Resets
+======
+
+Each clock domain has its own active-low reset, ``rst_n`` for ``clk`` and ``reg_rst_n`` for ``reg_clk``. Each enters its domain through
+a two-flop synchroniser and is applied synchronously, on assertion and on release, because the block has no flop with an asynchronous
+set or reset. The pins may therefore change at any time. In mode func the constraints bound only the wire to the first synchroniser flop
+(one ``clk`` period for ``rst_n``, 4 ns for ``reg_rst_n``) and check no hold on it.
+
+While a domain is in reset, none of its ports accepts a transfer, and the other domain goes on running. ``reg_rst_n`` must stay low for
+at least three ``reg_clk`` cycles. ``rst_n`` must stay low for at least three ``clk`` cycles and also two ``reg_clk`` cycles, because
+the register side watches the core reset through a synchroniser on ``reg_clk``.
+
+After ``rst_n`` the core asks the register side for its configuration, and ``cmd_ready`` stays at 0 until the whole of it has arrived
+(STATUS configured = 1). The core has also forgotten the window and set the active map to 0. Before the next search the host must write
+the map entries that it uses, make them active with MAP_SWAP, and send a SEARCH whose refill_mask is 0xFF with its 512 refill beats.
+After ``reg_rst_n`` CONTROL returns to 0x0000_000F, which is sent to the core and applied between searches. The interface specification,
+section Resets, gives the behaviour of each port.
+
+Scan
+====
+
+Full scan runs in sixteen chains, stitched by location after placement. In mode shift ``scan_en`` is 1 and both clocks run at
+10 ns (100 MHz) from the tester. ``scan_en`` is the shift enable of each scan flop and the test enable of each of the 513 clock gates,
+and with it at 1 the gates pass their clocks. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, which is driven from the last flop of
+the chain through a port buffer. A bit shifted in on ``scan_in[k]`` appears on ``scan_out[k]`` after as many rising edges as the chain
+has flops.
+
+=======  ===========  ==========  ================================
+Chain    Clock        Flops each  ``scan_out`` against ``scan_in``
+=======  ===========  ==========  ================================
+0 to 7   ``clk``      1,597       complement
+8 to 14  ``clk``      1,596       true
+15       ``reg_clk``  68          true
+=======  ===========  ==========  ================================
+
+The ASAP7 scan flop (``SDFH``) has only a QN output, and each flop inverts. A chain of odd length returns the complement of what went
+in, and each flop holds its bit true or inverted according to its place in the chain. The ATPG tool sees this in the netlist. A chain
+holds flops of one clock only and keeps the two stages of each synchroniser together. Our shift simulation passed through all sixteen
+chains of the recovered netlist in 1,853 shift cycles (``make checks_recovered`` on the recovery of commit 08ba64f), and the table
+comes from the same run.
+
+Power
+=====
+
+The supplies are ``VDD`` and ``VSS``, with their pins on the M7 straps of the block. Each net has 25 straps, 0.544 um wide at a pitch of
+10.8 um, running from y = 2.151 to 168.219 um. The first VSS strap is centred at x = 4.052 um and the first VDD strap at x = 4.724 um,
+which leaves a gap of 0.128 um between each VSS strap and its VDD strap. We assume that the encoder's M8 straps of each net cross ours
+every 40 um, at y = 20, 60, 100 and 140 um, and the IR-drop check feeds each strap at those four points, 100 points a net. A coarser
+encoder grid would make the drop figure below optimistic.
+
+The static IR drop limit of 2% per rail is the share of the block, because the drop in the encoder grid adds to it at the top. Power and
+IR drop are taken from the testbench's sustained workload (24 CUs of one CU row, 37.4 us) at TT (0.7 V, 25 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Figure
+     - Value
+     - Source
+   * - Static IR drop on VDD (limit 2%)
+     - 1.61% (11.3 mV)
+     - release_1_0
+   * - Static IR drop on VSS (limit 2%)
+     - 1.73% (12.1 mV)
+     - release_1_0
+   * - Power at the workload, closed database
+     - 71.2 mW
+     - closure
+   * - Power at the workload, recovered database
+     - 70.9 mW
+     - release_1_0
+   * - Leakage at TT, closed database
+     - 1.148 mW
+     - closure
+   * - Leakage at TT, recovered database (goal at most 1.123 mW)
+     - 1.061 mW
+     - release_1_0
+   * - Leakage at SS, closed database
+     - 2.406 mW
+     - recovery of commit 08ba64f (make recover)
+   * - Leakage at SS, recovered database
+     - 1.953 mW
+     - recovery of commit 08ba64f (make recover)
+   * - Vt census, closed database
+     - RVT 62.4%, LVT 24.6%, SLVT 13.0%
+     - recovery of commit 08ba64f (make recover)
+   * - Vt census, recovered database (SLVT at most 35%, RVT at least 30%)
+     - RVT 74.9%, LVT 19.3%, SLVT 5.8%
+     - recovery of commit 08ba64f (make recover)
+
+Of the 71.2 mW of the closed database, 42.2 mW is charged to the seven SRAMs and 7.57 mW to the clock network. The SRAM share is the
+power that the typical models of the macros give at the workload (about 3.2 mW each, 22.2 mW in all) plus the estimates of 3 mW for each
+256x64 macro and 2 mW for the 128x64 one (20.0 mW), which sign-off adds on top. The IR-drop check is fed the same figures.
+
+The leakage at SS comes from the flow's own power report with default activity, on our extraction. Both figures hold 0.902 mW for the
+seven SRAMs, which their typical models give at every corner. The recovery swapped 16,788 of 44,287 free logic cells toward RVT and
+left the clock tree, clock gates, port registers and port buffers as they were, so the leakage of the cells alone at SS fell from 1.50
+to 1.05 mW. The census counts the same 123,762 cells before and after.
+
+Estimates and open items
+========================
+
+These parts of the figures rest on estimates:
+
+- The SRAM views are typical-only models from the kit, used at every corner. Sign-off derates their cell delays by 10%, early and late,
+  and each path that starts or ends at an SRAM is an estimate.
+- The SRAM power figures of 3 mW and 2 mW are estimates, and so are the SRAM share of power and IR drop above and the SRAM leakage.
+- The activity for power comes from a simulation without cell delays, so glitch power is left out.
+- The IR drop rests on the assumed encoder feed points.
+- The kit has no layout for its SRAMs. The GDS holds the seven SRAM instances as references to empty cells of the macro names.
+
+No miss is listed in ``signoff/pending``, and neither closure nor release_1_0 found one.
