@@ -8,6 +8,12 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ASAP7_USE_VT := RVT LVT SLVT
 CORNER := WC
+
+# The platform appends the other thresholds' views to lists that it also exports. A make called from a recipe
+# would take them from the environment and append them again, and every stage's input list would change, so
+# each list starts empty here at every depth.
+PLATFORM_LISTS := $(shell sed -nE 's/^[^\#]*\<([A-Z0-9_]+)[[:space:]]*\+=.*/\1/p' $(PLATFORM_DIR)/config.mk | sort -u)
+$(foreach name,$(PLATFORM_LISTS),$(if $(filter environment,$(origin $(name))),$(eval undefine $(name))))
 include $(PLATFORM_DIR)/config.mk
 
 include tools/tools.mk
@@ -39,7 +45,7 @@ DRAW := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 MERGE_GDS := LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" CELL_GDS="$(GDS_FILES)" LAYER_TECH=$(KLAYOUT_TECH_FILE) \
 	klayout -zz -r flow/gds_merge.py
 
-.PHONY: all synth floorplan place cts route eco final check_floorplan equiv ci model signoff pictures clean FORCE
+.PHONY: all synth floorplan place cts route eco final check_floorplan equiv ci model signoff pictures clean
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -54,88 +60,71 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
-# Each stage reads the database of the stage before it and runs again only when the content of its inputs
-# changes. Its input list (project files by hash, kit files and tool versions by name, and its own settings)
-# is rewritten only when it differs, so the list's date tells make whether the stage must run.
-define inputs
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	@{ sha256sum $(1); printf '%s\n' $(KIT_VIEWS) $(2); grep -E '^set ($(3))_' flow/settings.tcl || true; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
+# Each stage reads the database of the stage before it, by date, and the rest of its inputs by content. Its input
+# list (project files by hash, kit files and tool versions by name, and its own settings) is written while make
+# reads this file, and only when it differs. Its date then tells make whether the stage must run, in make -q and
+# make -n too, and a fresh checkout of the same files reruns nothing.
+# $(call inputs,LIST,FILES,NAMES,SETTINGS) writes LIST and expands to its name.
+# Makes that run side by side each write a file of their own and rename it.
+inputs = $(if $(shell mkdir -p $(dir $(1)) && { sha256sum $(2) && printf '%s\n' $(KIT_VIEWS) $(3) \
+	&& { grep -E '^set ($(or $(4),-))_' flow/settings.tcl || true; }; } > $(1).$$$$ \
+	&& { cmp -s $(1).$$$$ $(1) && rm $(1).$$$$ || mv $(1).$$$$ $(1); } && echo done),$(1),$(error cannot write $(1)))
 
 define run_stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@echo "$(1): log in $(BUILD)/logs/$(1).log"
 	@$(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
 # Synthesis
-$(BUILD)/1_synth.inputs: FORCE
-	$(call inputs,$(RTL_FILES) $(SOURCES) $(CONSTRAINTS) tools/synth.tcl,$(SYNTHESIS_VERSION),synth)
-
-$(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
+$(BUILD)/1_synth.v: $(call inputs,$(BUILD)/1_synth.inputs,$(RTL_FILES) $(SOURCES) $(CONSTRAINTS) tools/synth.tcl,$(SYNTHESIS_VERSION),synth)
 	$(call run_stage,1_synth,$(SYNTHESIZE))
 
 # Floorplan, scan flops and power grid
-$(BUILD)/2_1_floorplan.inputs: $(BUILD)/1_synth.v FORCE
-	$(call inputs,$< $(CONSTRAINTS) flow/floorplan.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),floorplan)
-
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.inputs
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v \
+		$(call inputs,$(BUILD)/2_1_floorplan.inputs,$(CONSTRAINTS) flow/floorplan.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),floorplan)
 	$(call run_stage,2_1_floorplan,$(LAYOUT) flow/floorplan.tcl)
 
-$(BUILD)/2_2_scan.inputs: $(BUILD)/2_1_floorplan.odb FORCE
-	$(call inputs,$< flow/scan_swap.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),scan)
-
-$(BUILD)/2_2_scan.odb: $(BUILD)/2_2_scan.inputs
+$(BUILD)/2_2_scan.odb: $(BUILD)/2_1_floorplan.odb \
+		$(call inputs,$(BUILD)/2_2_scan.inputs,flow/scan_swap.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),scan)
 	$(call run_stage,2_2_scan,$(LAYOUT) flow/scan_swap.tcl)
 
-$(BUILD)/2_3_pdn.inputs: $(BUILD)/2_2_scan.odb FORCE
-	$(call inputs,$< flow/pdn.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),pdn|floorplan_macro)
-
-$(BUILD)/2_3_pdn.odb: $(BUILD)/2_3_pdn.inputs
+$(BUILD)/2_3_pdn.odb: $(BUILD)/2_2_scan.odb \
+		$(call inputs,$(BUILD)/2_3_pdn.inputs,flow/pdn.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),pdn|floorplan_macro)
 	$(call run_stage,2_3_pdn,$(LAYOUT) flow/pdn.tcl)
 
 # Placement
-$(BUILD)/3_place.inputs: $(BUILD)/2_3_pdn.odb FORCE
-	$(call inputs,$< $(CONSTRAINTS) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),place)
-
-$(BUILD)/3_place.odb: $(BUILD)/3_place.inputs
+$(BUILD)/3_place.odb: $(BUILD)/2_3_pdn.odb \
+		$(call inputs,$(BUILD)/3_place.inputs,$(CONSTRAINTS) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),place)
 	$(call run_stage,3_place,$(LAYOUT) flow/place.tcl)
 
-$(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl
+$(BUILD)/3_place.png: $(BUILD)/3_place.odb $(call inputs,$(BUILD)/3_place_picture.inputs,flow/picture.tcl)
 	$(call run_stage,3_place_picture,PICTURE_DEF=$(BUILD)/3_place.def PICTURE=$@ $(DRAW) flow/picture.tcl)
 
 # Clock tree, with repair in both modes at the slow and fast corners
-$(BUILD)/4_cts.inputs: $(BUILD)/3_place.odb FORCE
-	$(call inputs,$< $(MODE_CONSTRAINTS) flow/cts.tcl $(LAYOUT_SCRIPTS) $(call hooks,cts_options repair_design_options),$(LAYOUT_VERSION) $(FAST_LIBS),cts|place)
-
-$(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call inputs,$(BUILD)/4_cts.inputs,$(MODE_CONSTRAINTS) flow/cts.tcl $(LAYOUT_SCRIPTS) \
+		$(call hooks,cts_options repair_design_options),$(LAYOUT_VERSION) $(FAST_LIBS),cts|place)
 	$(call run_stage,4_cts,$(LAYOUT) flow/cts.tcl)
 
 # Routing and fill
-$(BUILD)/5_route.inputs: $(BUILD)/4_cts.odb FORCE
-	$(call inputs,$< $(MODE_CONSTRAINTS) flow/route.tcl $(LAYOUT_SCRIPTS) $(call hooks,route_finish extract_wires),$(LAYOUT_VERSION) $(FAST_LIBS) $(RCX_RULES),route|cts|place|floorplan_signal)
-
-$(BUILD)/5_route.odb: $(BUILD)/5_route.inputs
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(call inputs,$(BUILD)/5_route.inputs,$(MODE_CONSTRAINTS) flow/route.tcl $(LAYOUT_SCRIPTS) \
+		$(call hooks,route_finish extract_wires),$(LAYOUT_VERSION) $(FAST_LIBS) $(RCX_RULES),route|cts|place|floorplan_signal)
 	$(call run_stage,5_route,$(LAYOUT) flow/route.tcl)
 
 # Repair on the routed database, for what routing leaves short of the margins
-$(BUILD)/5_3_eco.inputs: $(BUILD)/5_route.odb FORCE
-	$(call inputs,$< $(MODE_CONSTRAINTS) flow/eco.tcl $(LAYOUT_SCRIPTS) $(call hooks,extract_wires route_markers eco_repair route_finish),$(LAYOUT_VERSION) $(FAST_LIBS) $(RCX_RULES),eco|route|cts|place|floorplan_signal)
-
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb $(call inputs,$(BUILD)/5_3_eco.inputs,$(MODE_CONSTRAINTS) flow/eco.tcl $(LAYOUT_SCRIPTS) \
+		$(call hooks,extract_wires route_markers eco_repair route_finish),$(LAYOUT_VERSION) $(FAST_LIBS) $(RCX_RULES),eco|route|cts|place|floorplan_signal)
 	$(call run_stage,5_3_eco,$(LAYOUT) flow/eco.tcl)
 
 # Final views: database, DEF, netlist and constraints, then the GDS and a picture from the DEF
-$(BUILD)/6_final.inputs: $(BUILD)/5_3_eco.odb FORCE
-	$(call inputs,$< $(MODE_CONSTRAINTS) flow/finish.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(FAST_LIBS),final)
-
-$(BUILD)/6_final.def: $(BUILD)/6_final.inputs
+$(BUILD)/6_final.def: $(BUILD)/5_3_eco.odb \
+		$(call inputs,$(BUILD)/6_final.inputs,$(MODE_CONSTRAINTS) flow/finish.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(FAST_LIBS),final)
 	$(call run_stage,6_final,$(LAYOUT) flow/finish.tcl)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds_merge.py
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(call inputs,$(BUILD)/6_final_gds.inputs,flow/gds_merge.py,$(GDS_FILES) $(KLAYOUT_TECH_FILE))
 	$(call run_stage,6_final_gds,$(MERGE_GDS) -rd def_file=$< -rd gds_file=$@)
 
-$(BUILD)/6_final.png: $(BUILD)/6_final.def flow/picture.tcl
+$(BUILD)/6_final.png: $(BUILD)/6_final.def $(call inputs,$(BUILD)/6_final_picture.inputs,flow/picture.tcl)
 	$(call run_stage,6_final_picture,PICTURE_DEF=$< PICTURE=$@ $(DRAW) flow/picture.tcl)
 
 # Floorplan targets, held against the floorplan and the placed design

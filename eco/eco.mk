@@ -8,31 +8,24 @@ RECOVERED_VIEWS := $(addprefix $(RECOVERED_BUILD)/6_final.,odb def v sdc)
 
 recover: $(RECOVERED_VIEWS) $(RECOVERED_BUILD)/6_final.gds $(RECOVERED_BUILD)/6_final.png
 
-# The same scheme as the flow's stages, in the recovered build: the input list is rewritten only when the content
-# of an input changes.
-define recover_inputs
-	@mkdir -p $(RECOVERED_BUILD)/logs $(RECOVERED_BUILD)/reports
-	@{ sha256sum $(1); printf '%s\n' $(KIT_VIEWS) $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
-
 define recover_step
+	@mkdir -p $(RECOVERED_BUILD)/logs $(RECOVERED_BUILD)/reports
 	@echo "$(1): log in $(RECOVERED_BUILD)/logs/$(1).log"
 	@$(2) > $(RECOVERED_BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(RECOVERED_BUILD)/logs/$(1).log; exit 1; }
 endef
 
 RECOVER_SCRIPTS := eco/recover.tcl eco/vt_rules.tcl $(LAYOUT_SCRIPTS) $(call hooks,extract_wires)
 
-$(RECOVERED_BUILD)/6_final.inputs: $(CLOSED_BUILD)/6_final.def FORCE
-	$(call recover_inputs,$(CLOSED_BUILD)/6_final.odb $< $(MODE_CONSTRAINTS) $(RECOVER_SCRIPTS),$(LAYOUT_VERSION) $(FAST_LIBS) $(RCX_RULES))
-
-$(RECOVERED_VIEWS) &: $(RECOVERED_BUILD)/6_final.inputs
+# The closed database by date and the rest by content, as in the flow's stages
+$(RECOVERED_VIEWS) &: $(CLOSED_BUILD)/6_final.def \
+		$(call inputs,$(RECOVERED_BUILD)/recover.inputs,$(MODE_CONSTRAINTS) $(RECOVER_SCRIPTS),$(LAYOUT_VERSION) $(FAST_LIBS) $(RCX_RULES))
 	$(call recover_step,recover,CLOSED_BUILD=$(CLOSED_BUILD) FLOW_BUILD=$(RECOVERED_BUILD) $(LAYOUT) eco/recover.tcl)
 
-$(RECOVERED_BUILD)/6_final.gds: $(RECOVERED_BUILD)/6_final.def flow/gds_merge.py
+$(RECOVERED_BUILD)/6_final.gds: $(RECOVERED_BUILD)/6_final.def \
+		$(call inputs,$(RECOVERED_BUILD)/6_final_gds.inputs,flow/gds_merge.py,$(GDS_FILES) $(KLAYOUT_TECH_FILE))
 	$(call recover_step,recover_gds,$(MERGE_GDS) -rd def_file=$< -rd gds_file=$@)
 
-$(RECOVERED_BUILD)/6_final.png: $(RECOVERED_BUILD)/6_final.def flow/picture.tcl
+$(RECOVERED_BUILD)/6_final.png: $(RECOVERED_BUILD)/6_final.def $(call inputs,$(RECOVERED_BUILD)/6_final_picture.inputs,flow/picture.tcl)
 	$(call recover_step,recover_picture,PICTURE_DEF=$< PICTURE=$@ $(DRAW) flow/picture.tcl)
 
 # Leakage target of the recovered database's sign-off, from the closed database and sign-off's report on it
@@ -47,6 +40,7 @@ leakage_target: $(CLOSED_BUILD)/6_final.def $(LEAKAGE_REFERENCE)
 # The project's checks on the recovered layout. Scan chains, floorplan and placement are those of the closed build,
 # which the recovery leaves as they were.
 checks_recovered: $(RECOVERED_VIEWS)
-	$(MAKE) checks BUILD=$(RECOVERED_BUILD) FINAL_NETLIST=$(RECOVERED_BUILD)/6_final.v FINAL_LAYOUT=$(RECOVERED_BUILD)/6_final.def \
+	$(MAKE) checks CHECKS_BUILD=$(RECOVERED_BUILD) SIGNOFF_RUN=build/signoff/$(DESIGN)_recovered \
+		FINAL_NETLIST=$(RECOVERED_BUILD)/6_final.v FINAL_LAYOUT=$(RECOVERED_BUILD)/6_final.def \
 		PLACED_LAYOUT=$(CLOSED_BUILD)/3_place.odb FLOORPLAN_LAYOUT=$(CLOSED_BUILD)/2_3_pdn.odb \
 		SCAN_REPORT=$(CLOSED_BUILD)/reports/scan_chains.txt

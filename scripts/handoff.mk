@@ -25,9 +25,13 @@ READBACKS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/readback/model_$(co
 .PHONY: handoff handoff_test views
 
 # The committed copies under views/ are left alone here, so that sign-off can compare them with what was built.
-handoff: $(BUILT_VIEWS) $(READBACKS) $(VIEWS_BUILD)/pin_map.txt
-	@grep -h '^handoff_' $(VIEWS_LOGS)/readback_*.log
-	@cat $(VIEWS_BUILD)/pin_map.txt
+# The summary is a file, so that make -q can tell when the hand-off is up to date.
+handoff: $(VIEWS_BUILD)/handoff.txt
+
+$(VIEWS_BUILD)/handoff.txt: $(BUILT_VIEWS) $(READBACKS) $(VIEWS_BUILD)/pin_map.txt
+	@{ grep -h '^handoff_' $(VIEWS_LOGS)/readback_*.log; cat $(VIEWS_BUILD)/pin_map.txt; } > $@.new
+	@mv $@.new $@
+	@cat $@
 
 # A view fails on an error or a warning in its log.
 define handoff_view
@@ -37,21 +41,18 @@ define handoff_view
 	@if grep -E 'ERROR|Error|WARNING|Warning' $(VIEWS_LOGS)/$(1).log; then echo "$(1): warnings in $(VIEWS_LOGS)/$(1).log"; exit 1; fi
 endef
 
-# Inputs by content, as in the flow's stages
-$(VIEWS_BUILD)/views.inputs: $(RECOVERED_BUILD)/6_final.odb $(RECOVERED_BUILD)/6_final.sdc FORCE
-	@mkdir -p $(VIEWS_BUILD)
-	@sha256sum $(filter-out FORCE,$^) flow/views.tcl $(LAYOUT_SCRIPTS) > $@.new
-	@printf '%s\n' $(KIT_VIEWS) $(FAST_LIBS) $(RCX_RULES) $(SET_RC_TCL) $(LAYOUT_VERSION) >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# The recovered database by date and the rest by content, as in the flow's stages
+VIEWS_INPUTS := $(RECOVERED_BUILD)/6_final.odb $(RECOVERED_BUILD)/6_final.sdc \
+	$(call inputs,$(VIEWS_BUILD)/views.inputs,flow/views.tcl $(LAYOUT_SCRIPTS),$(FAST_LIBS) $(RCX_RULES) $(SET_RC_TCL) $(LAYOUT_VERSION))
 
 # Abstract, netlist and constraints
-$(VIEW).lef $(VIEW).v $(VIEW).sdc &: $(VIEWS_BUILD)/views.inputs
+$(VIEW).lef $(VIEW).v $(VIEW).sdc &: $(VIEWS_INPUTS)
 	$(call handoff_view,views_abstract,$(VIEWS_ENV) VIEWS_CORNER=none $(LAYOUT) flow/views.tcl)
 	@{ echo '# $(VIEWS_HEADER)'; sed '/^# generated-by:/d' $(VIEW).lef; } > $(VIEW).lef.new
 	@mv $(VIEW).lef.new $(VIEW).lef
 
 # Parasitics and timing model, one corner a session
-$(VIEW)_%.lib $(VIEW)_%.spef: $(VIEWS_BUILD)/views.inputs $(VIEW).sdc
+$(VIEW)_%.lib $(VIEW)_%.spef: $(VIEWS_INPUTS) $(VIEW).sdc
 	$(call handoff_view,views_$*,$(VIEWS_ENV) VIEWS_CORNER=$* $(LAYOUT) flow/views.tcl)
 	@{ echo '/* $(VIEWS_HEADER) */'; sed '1{/generated-by:/d}' $(VIEW)_$*.lib; } > $(VIEW)_$*.lib.new
 	@mv $(VIEW)_$*.lib.new $(VIEW)_$*.lib
@@ -78,19 +79,20 @@ sdc_check = HANDOFF_CORNER=$(1) HANDOFF_LIBS="$($(1)_VIEW_LIBS)" HANDOFF_NETLIST
 gds_check = $(READ_GDS) -rd gds=$(1) -rd lef=$(VIEW).lef -rd netlist=$(VIEW).v
 
 # Abstract and timing model, through a wrapper netlist
-$(VIEWS_BUILD)/readback/model_%.pass: $(VIEW).lef $(VIEW)_%.lib $(VIEW).v $(VIEW).sdc scripts/handoff_model.tcl flow/settings.tcl
+$(VIEWS_BUILD)/readback/model_%.pass: $(VIEW).lef $(VIEW)_%.lib $(VIEW).v $(VIEW).sdc \
+		$(call inputs,$(VIEWS_BUILD)/readback/model.inputs,scripts/handoff_model.tcl flow/settings.tcl,$(LAYOUT_VERSION))
 	$(call handoff_readback,model_$*,$(call model_check,$*,$(VIEW).lef,$(VIEW)_$*.lib,$(VIEWS_BUILD)/readback))
 
 # Constraints, with the netlist and the corner's parasitics
-$(VIEWS_BUILD)/readback/sdc_%.pass: $(VIEW).v $(VIEW).sdc $(VIEW)_%.spef scripts/handoff_sdc.tcl
+$(VIEWS_BUILD)/readback/sdc_%.pass: $(VIEW).v $(VIEW).sdc $(VIEW)_%.spef $(call inputs,$(VIEWS_BUILD)/readback/sdc.inputs,scripts/handoff_sdc.tcl)
 	$(call handoff_readback,sdc_$*,$(call sdc_check,$*,$(VIEW).sdc,$(VIEWS_BUILD)/readback))
 
 # GDS, against the abstract's die and the netlist's cells
-$(VIEWS_BUILD)/readback/gds.pass: $(VIEW).gds $(VIEW).lef $(VIEW).v scripts/handoff_gds.py
+$(VIEWS_BUILD)/readback/gds.pass: $(VIEW).gds $(VIEW).lef $(VIEW).v $(call inputs,$(VIEWS_BUILD)/readback/gds.inputs,scripts/handoff_gds.py)
 	$(call handoff_readback,gds,$(call gds_check,$(VIEW).gds))
 
 # Pin map for the integration notes
-$(VIEWS_BUILD)/pin_map.txt: $(VIEW).lef scripts/handoff_pins.py
+$(VIEWS_BUILD)/pin_map.txt: $(VIEW).lef $(call inputs,$(VIEWS_BUILD)/pin_map.inputs,scripts/handoff_pins.py)
 	python3 scripts/handoff_pins.py $< > $@
 
 # Copies to commit, once every read-back has passed
