@@ -1,24 +1,30 @@
 # The project's own checks of what the sign-off command does not measure, and their tests on bad inputs
 
+# The checks write into CHECKS_BUILD, which is the recovered build for make checks_recovered
+CHECKS_BUILD ?= $(BUILD)
 FINAL_NETLIST ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BUILD)/3_place.v)
 FINAL_LAYOUT ?= $(firstword $(wildcard $(BUILD)/6_final.def) $(BUILD)/3_place.def)
 PLACED_LAYOUT ?= $(BUILD)/3_place.odb
 FLOORPLAN_LAYOUT ?= $(BUILD)/2_3_pdn.odb
 SCAN_REPORT ?= $(BUILD)/reports/scan_chains.txt
-CHECK_TESTS := $(BUILD)/check_tests
+CHECK_TESTS := $(CHECKS_BUILD)/check_tests
 
 CORNER_LIBS := SS_LIBS="$(WC_NLDM_LIB_FILES)" TT_LIBS="$(TC_NLDM_LIB_FILES)" FF_LIBS="$(BC_NLDM_LIB_FILES)"
+
+# The sign-off run of the layout that the checks measure, whose extraction the clock-tree check reads
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+CLOCK_TREE_SPEFS = $(foreach corner,SS TT FF,$(corner)_SPEF=$(SIGNOFF_RUN)/parasitics/$(corner).spef)
 
 .PHONY: checks scan_shift xprop xprop_rtl xprop_netlist clock_tree vt_census utilization
 .PHONY: checks_test check_floorplan_test scan_shift_test xprop_test clock_tree_test vt_census_test utilization_test
 
 # A check keeps its log and prints its table and its summary line. One that ends without a summary fails.
 define run_check
-	@mkdir -p $(BUILD)/logs
-	@$(2) > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
-	grep -E '$(3)' $(BUILD)/logs/$(1).log; \
-	grep -qE '^[a-z_]+ (PASS|FAIL)' $(BUILD)/logs/$(1).log \
-		|| { echo "$(1) FAIL no result, log in $(BUILD)/logs/$(1).log"; exit 1; }; \
+	@mkdir -p $(CHECKS_BUILD)/logs
+	@FLOW_BUILD=$(CHECKS_BUILD) $(2) > $(CHECKS_BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	grep -E '$(3)' $(CHECKS_BUILD)/logs/$(1).log; \
+	grep -qE '^[a-z_]+ (PASS|FAIL)' $(CHECKS_BUILD)/logs/$(1).log \
+		|| { echo "$(1) FAIL no result, log in $(CHECKS_BUILD)/logs/$(1).log"; exit 1; }; \
 	exit $$status
 endef
 
@@ -36,14 +42,14 @@ xprop_netlist:
 	$(call run_check,xprop_netlist,SIMULATE="$(SIMULATE)" scripts/xprop.sh $(FINAL_NETLIST),^xprop )
 
 clock_tree:
-	$(call run_check,clock_tree,LAYOUT="$(LAYOUT)" $(CORNER_LIBS) scripts/clock_tree.sh $(FINAL_LAYOUT),^(SS|TT|FF) |^clock_tree )
+	$(call run_check,clock_tree,LAYOUT="$(LAYOUT)" $(CORNER_LIBS) $(CLOCK_TREE_SPEFS) scripts/clock_tree.sh $(FINAL_LAYOUT),^(SS|TT|FF) |^clock_tree )
 
 vt_census:
 	$(call run_check,vt_census,CHECK_DB=$(FINAL_NETLIST) $(LAYOUT) scripts/vt_census.tcl,^(RVT|LVT|SLVT|other) |^unit |^vt_census )
 
 utilization:
 	$(call run_check,utilization,LAYOUT="$(LAYOUT)" scripts/utilization.sh $(FLOORPLAN_LAYOUT) $(PLACED_LAYOUT) \
-		$(wildcard $(BUILD)/6_final.def),core |^utilization )
+		$(wildcard $(CHECKS_BUILD)/6_final.def),core |^utilization )
 
 # Each check must fail on its bad input, with the words given here
 define expect_failure
@@ -78,9 +84,22 @@ xprop_test:
 	@scripts/netlist_fault.sh 'u_rst_sync.rst_n_sync$$_DFF_P_' D "1'bx" < $(FINAL_NETLIST) > $(CHECK_TESTS)/reset_unknown.v
 	$(call expect_failure,xprop,FLOW_BUILD=$(CHECK_TESTS) SIMULATE="$(SIMULATE)" scripts/xprop.sh $(CHECK_TESTS)/reset_unknown.v,xprop FAIL control outputs unknown)
 
-# The placed layout, whose clock nets have no tree yet
+# The placed layout, whose clock nets have no tree yet. Then the final layout with no sign-off extraction at SS, and
+# with the extraction of a run whose own layout is the recovered one.
+OTHER_RUN := $(CHECK_TESTS)/signoff/$(DESIGN)_recovered
+NO_SPEF := $(foreach corner,SS TT FF,$(corner)_SPEF=$(CHECK_TESTS)/signoff/none/$(corner).spef)
+OTHER_SPEFS := $(foreach corner,SS TT FF,$(corner)_SPEF=$(OTHER_RUN)/parasitics/$(corner).spef)
+
 clock_tree_test:
-	$(call expect_failure,clock_tree,FLOW_BUILD=$(CHECK_TESTS) LAYOUT="$(LAYOUT)" $(CORNER_LIBS) scripts/clock_tree.sh $(BUILD)/3_place.def,clock_tree FAIL .*insertion over at SS)
+	$(call expect_failure,clock_tree,FLOW_BUILD=$(CHECK_TESTS) LAYOUT="$(LAYOUT)" $(CORNER_LIBS) SS_SPEF=none TT_SPEF=none FF_SPEF=none \
+		scripts/clock_tree.sh $(BUILD)/3_place.def,clock_tree FAIL .*insertion over at SS)
+	$(call expect_failure,clock_tree_no_spef,FLOW_BUILD=$(CHECK_TESTS) LAYOUT="$(LAYOUT)" $(CORNER_LIBS) $(NO_SPEF) \
+		scripts/clock_tree.sh $(FINAL_LAYOUT),clock_tree FAIL no sign-off SPEF at SS)
+	@mkdir -p $(OTHER_RUN)/parasitics
+	@touch $(foreach corner,SS TT FF,$(OTHER_RUN)/parasitics/$(corner).spef)
+	@echo '{"name": "$(DESIGN)_recovered", "inputs": {}}' > $(OTHER_RUN)/report.json
+	$(call expect_failure,clock_tree_other_layout,FLOW_BUILD=$(CHECK_TESTS) LAYOUT="$(LAYOUT)" $(CORNER_LIBS) $(OTHER_SPEFS) \
+		scripts/clock_tree.sh $(BUILD)/6_final.def,clock_tree FAIL .*belongs to run $(DESIGN)_recovered, whose layout is)
 
 # The netlist with every RVT cell made SLVT
 vt_census_test:

@@ -17,15 +17,10 @@ set_propagated_clock [all_clocks]
 # The limits are for the tree itself, so its delays are taken without the constraints' OCV derates.
 unset_timing_derate
 
-# Parasitics: sign-off's extraction of this layout if there is one for the corner, else the router's, else an
-# estimate from placement with clock wires on M5 as in the clock tree stage
-set spef ""
-foreach file [glob -nocomplain build/signoff/*/parasitics/*.spef] {
-    if {[string match -nocase *$corner* [file tail $file]] && [file mtime $file] >= [file mtime $design_path]
-        && ($spef eq "" || [file mtime $file] > [file mtime $spef])} {
-        set spef $file
-    }
-}
+# Parasitics: the sign-off extraction of this layout that make names for the corner, which the calling script has
+# matched to the layout. Without one (CLOCK_TREE_SPEF none), the kit's extraction of the routed layout, or an
+# estimate from placement with clock wires on M5 as in the clock tree stage.
+set spef $::env(CLOCK_TREE_SPEF)
 set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
@@ -33,7 +28,7 @@ foreach net [$block getNets] {
         break
     }
 }
-if {$spef ne ""} {
+if {$spef ne "none"} {
     read_spef $spef
     set parasitics "sign-off SPEF $spef"
 } elseif {$routed} {
