@@ -441,6 +441,25 @@ def case_clamp(scene):
     nothing = add_directed(case, picture, new_window_search(1000, 256, clamp=1, **common), [0] * 16,
                            source=picture[256:272, 1000:1016])
 
+    # A raster from X0 + 120, so every candidate leaves the window on the right and covers band 11. The clamp
+    # brings such a candidate back into the window only while F <= X0 + 128 in all its bands. Band 11 sits at
+    # that limit in the first search and one column past it in the second, so all candidates are valid in the
+    # first and none in the second.
+    free_fields = dict(lambda_=20, affine_limit=1, start_mv_x=16 * 86, start_mv_y=16 * 14, mvp_x=16 * 86,
+                       mvp_y=16 * 14, cp0_x=16 * 86, cp0_y=16 * 14, cp1_x=16 * 86, cp1_y=16 * 14)
+    free_search = new_window_search(1296, 832, clamp=1, **free_fields)
+    free_x0 = free_search.x0
+    free_extents = [free_x0 + 128 - (5 * k) % 16 for k in range(16)]
+    free_extents[11] = free_x0 + 128
+    free_source = clamped_block(picture, free_x0, free_search.y0, free_extents, 1,
+                                free_x0 + 127, free_search.y0 + 44)
+    free_band = {}
+    for past in (0, 1):
+        extents16 = list(free_extents)
+        extents16[11] += past
+        free_band[past] = add_directed(case, picture, dataclasses.replace(free_search), extents16,
+                                       source=free_source)
+
     case.run()
     t = case.traces
     case.require('F inside the best span', 'inside' in t[inside].integer_best.kinds)
@@ -494,6 +513,22 @@ def case_clamp(scene):
     case.require('F = X0 + 1 keeps the first affine set valid on column X0',
                  alive.affine.trace[0].valid and 'beyond' in alive.affine.trace[0].kinds
                  and case.beats(odd_origin[1]) != case.rerun(odd_origin[1], extents=dead_extents))
+    for past, index in free_band.items():
+        search = t[index].search
+        left, top = nm.raster_origin(search)
+        across = (search.y0 + 29 <= top <= search.y0 + 32 and left + 15 > search.x0 + 127
+                  and all(t[index].extents[k] <= search.x0 + 128 for k in range(16) if k != 11))
+        other = case.rerun(index, extents=t[free_band[1 - past]].extents)
+        if past:
+            case.require('F = X0 + 129 in band 11 leaves no candidate of a raster right of the window valid',
+                         across and t[index].extents[11] == search.x0 + 129
+                         and all(c.reasons == {'right'} for c in t[index].integer)
+                         and not t[index].translational.valid and case.beats(index) != other)
+        else:
+            case.require('F = X0 + 128 in band 11 keeps every candidate of a raster right of the window valid',
+                         across and t[index].extents[11] == search.x0 + 128
+                         and all(c.valid for c in t[index].integer)
+                         and t[index].translational.valid and case.beats(index) != other)
     return case
 
 
