@@ -141,8 +141,8 @@ equiv: $(BUILD)/3_place.odb
 	@tail -n 1 $(BUILD)/logs/4_equiv.log
 
 # Sign-off of record: the closed layout to GDS, its leakage recovery and hand-off views, the sign-off command on
-# both databases, then the project's own checks on both layouts. SIGNOFF_ARGS and RECOVERED_SIGNOFF_ARGS pass
-# options such as --record or --release to the sign-off command.
+# both databases, then the project's own checks on both layouts and the formal proof of the RTL. SIGNOFF_ARGS and
+# RECOVERED_SIGNOFF_ARGS pass options such as --record or --release to the sign-off command.
 RECOVERED_SIGNOFF_CONFIG := signoff/$(DESIGN)_recovered.toml
 
 signoff: final recover handoff
@@ -151,6 +151,7 @@ signoff: final recover handoff
 	signoff run -j 4 $(RECOVERED_SIGNOFF_ARGS) $(RECOVERED_SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks_recovered || status=1; \
+	$(MAKE) formal || status=1; \
 	exit $$status
 
 # The README's small picture of the final layout (ImageMagick)
@@ -189,3 +190,4 @@ include scripts/checks.mk
 include scripts/paths.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include tests/formal/formal.mk
