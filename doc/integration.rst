@@ -213,10 +213,10 @@ IR drop are taken from the testbench's sustained workload (24 CUs of one CU row,
      - Value
      - Source
    * - Static IR drop on VDD (limit 2%)
-     - 1.61% (11.3 mV)
+     - 1.61% (11.3 mV), margin 0.39 points (2.7 mV)
      - release_1_0
    * - Static IR drop on VSS (limit 2%)
-     - 1.73% (12.1 mV)
+     - 1.73% (12.1 mV), margin 0.27 points (1.9 mV)
      - release_1_0
    * - Power at the workload, closed database
      - 71.2 mW
@@ -246,6 +246,12 @@ IR drop are taken from the testbench's sustained workload (24 CUs of one CU row,
 Of the 71.2 mW of the closed database, 42.2 mW is charged to the seven SRAMs and 7.57 mW to the clock network. The SRAM share is the
 power that the typical models of the macros give at the workload (about 3.2 mW each, 22.2 mW in all) plus the estimates of 3 mW for each
 256x64 macro and 2 mW for the 128x64 one (20.0 mW), which sign-off adds on top. The IR-drop check is fed the same figures.
+
+The hot spot of the static IR drop on both nets is the clock buffer of window bank 2 at (114.6, 167.9) um, in the top row of the
+channel between window banks 1 and 2. The clock-tree stage places each SRAM clock buffer beside its macro's clock pin at the top of the
+macro row, where the channel's M1 and M2 rails run up to 4.3 um from the nearest via up, so that buffer's 24 uA adds 2.8 mV there. Away
+from the four SRAM clock buffers in the channel tops, the worst drop is 9.2 mV on VDD and 9.5 mV on VSS at the supply pins of window
+bank 2 (runs/ir_drop.rst).
 
 The leakage at SS comes from the flow's own power report with default activity, on our extraction. Both figures hold 0.902 mW for the
 seven SRAMs, which their typical models give at every corner. The recovery swapped 16,788 of 44,287 free logic cells toward RVT and

@@ -140,3 +140,25 @@ are those of the synthesised netlist for the placement runs and of the final lay
      - 123,762
      - 20,146
      - `release_1_0 <release_1_0.rst>`__
+   * - ir_first
+     - 96302a5 (RTL of 941a5f6), rebuilt
+     - GDS, ir check alone (``--only ir``)
+     - +7.9 (flow, SS)
+     - 0
+     - +8.0 (flow, FF)
+     - not judged
+     - not run
+     - 125,273
+     - 20,234
+     - `ir_drop <ir_drop.rst>`__
+   * - ir_route_m1
+     - c1ed77e (layout of route_m1)
+     - ir check alone (``--only ir``)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - 122,688
+     - 20,032
+     - `ir_drop <ir_drop.rst>`__
