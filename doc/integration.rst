@@ -251,7 +251,7 @@ The hot spot of the static IR drop on both nets is the clock buffer of window ba
 channel between window banks 1 and 2. The clock-tree stage places each SRAM clock buffer beside its macro's clock pin at the top of the
 macro row, where the channel's M1 and M2 rails run up to 4.3 um from the nearest via up, so that buffer's 24 uA adds 2.8 mV there. Away
 from the four SRAM clock buffers in the channel tops, the worst drop is 9.2 mV on VDD and 9.5 mV on VSS at the supply pins of window
-bank 2 (runs/ir_drop.rst).
+bank 2 (run record "Static IR drop of the closed layout").
 
 The leakage at SS comes from the flow's own power report with default activity, on our extraction. Both figures hold 0.902 mW for the
 seven SRAMs, which their typical models give at every corner. The recovery swapped 16,788 of 44,287 free logic cells toward RVT and
