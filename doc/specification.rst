@@ -804,6 +804,74 @@ of the tree is 20 to 30 ps, so the pins land within about 30 ps of the mean. The
 what the tree builder sized them for. The wrapper's read registers stay on ordinary leaves. Our clock-tree script prints each SRAM clock
 pin's arrival against the register mean at SS, TT and FF.
 
+Clock gates
+-----------
+
+The RTL gates the clocks of its large datapath registers itself. Each gate is an ``me_clock_gate`` wrapper around one kit cell
+(``ICGx1_ASAP7_75t_R``, instance ``u_icg``), whose latch takes the enable while ``clk`` is low. The gated clock therefore rises at
+every ``clk`` edge that follows a cycle with the enable at 1, and stays low otherwise. Every enable comes from registers that a core
+reset clears, and ``scan_en`` opens every gate in mode shift. The table lists the 37 gates of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 26 32
+
+   * - Unit
+     - Gate
+     - Enable
+     - The gated clock runs
+   * - Interpolator
+     - ``u_interp.u_gate``
+     - ``interp_enable``, a register set in the cycle after each fractional or affine cycle
+     - Once for every cycle of the fractional and affine phases, one cycle late, so the last edge ends the first cycle after the
+       phases
+   * - SAD array
+     - ``u_sad.u_gate``
+     - ``sad_enable``, a register set in the cycle after the last start cycle and after each integer and fractional cycle
+     - Once for the last start cycle and for every integer and fractional cycle, one cycle late, so 781 edges for an integer-only
+       search
+   * - Affine accumulator line
+     - ``u_affine.u_accum.u_line_gate``
+     - ``shift``, a predicted subblock row arrives or the line drains
+     - Once per predicted row and for 13 drain cycles after the last one, 77 edges for each set that passes the verdict
+   * - Affine accumulator bank
+     - ``u_affine.u_accum.u_bank_gate``
+     - ``start`` or ``busy`` of the accumulator
+     - From the verdict of a valid set until its 14 sums are complete, about 21 cycles after its last predicted row
+   * - Affine solver
+     - ``u_affine.u_solve.u_gate``
+     - ``start`` or ``busy`` of the solver
+     - From the end of an accumulation through the solve and update, 122 edges, fewer when a pivot of zero or less stops it
+   * - Source words
+     - ``u_src.g_cu_word[n].u_word_gate``, n = 0 to 31
+     - ``word_load[n]``
+     - One edge per search, when word n of the slot reaches the CU register array during the copy of the start phase
+
+Synthesis adds 476 more gates for registers with a load enable (``clockgate$_N`` in the netlists). They follow the enables of
+their registers, and many of them run while the block is idle. The data registers of the skid buffers load in every cycle in which
+the buffer is empty, for example, and so do the control-point registers of ``me_affine`` while it waits. The rules below therefore
+cover only the 37 gates of the table.
+
+The gates must keep two rules, which tie the gated clocks to events at the ports. A search counts as taken in once its second
+command beat is accepted.
+
+1. While the block is idle, none of the 37 gated clocks rises. The block is idle from 32 cycles after the later of two events, the
+   acceptance of the last result beat of the last search taken in and the fall of ``rst_n``, until the second beat of the next
+   SEARCH is accepted. Source beats, refill beats, MAP_WRITE, MAP_SWAP, register accesses and CONTROL transfers do not end it,
+   because none of them opens a gate. The 32 cycles cover the accumulator. When the last set of a search reaches the limit, its
+   accumulation is not needed, but it runs to the end on its own, and its two gates may run up to 12 cycles past the last result
+   beat (11 in our runs). Every other gate stops before the first result beat.
+2. The interpolator's clock runs only in the fractional and affine phases and the cycle after them. A search without either phase
+   therefore never clocks it. Such a search has an invalid translational result or frac_enable at 0, and reports 0 affine
+   evaluations. From the acceptance of the previous search's last result beat (or the core reset before the search) to the
+   appearance of its own first result beat, the interpolator's clock must not rise. For example, with CONTROL 0xD and an
+   affine_limit of 0 a search runs its start and integer phases with the interpolator stopped. No later search can reach its
+   fractional phase inside that window, because it starts only after the result has left the cost unit and then spends at
+   least 780 cycles in its integer phase.
+
+The clock-gate check of the testbench holds the RTL and the netlists to both rules (see the testbench document, Clock-gate
+check).
+
 Scan
 ----
 

@@ -17,6 +17,7 @@ CLOCK_TREE_SPEFS = $(foreach corner,SS TT FF,$(corner)_SPEF=$(SIGNOFF_RUN)/paras
 
 .PHONY: checks scan_shift xprop xprop_rtl xprop_netlist clock_tree vt_census utilization
 .PHONY: checks_test check_floorplan_test scan_shift_test xprop_test clock_tree_test vt_census_test utilization_test
+.PHONY: clock_gates clock_gates_rtl clock_gates_netlist clock_gates_test
 
 # A check keeps its log and prints its table and its summary line. One that ends without a summary fails.
 define run_check
@@ -28,7 +29,7 @@ define run_check
 	exit $$status
 endef
 
-checks: scan_shift xprop clock_tree vt_census utilization
+checks: scan_shift xprop clock_gates clock_tree vt_census utilization
 
 scan_shift:
 	$(call run_check,scan_shift,SIMULATE="$(SIMULATE)" scripts/scan_shift.sh $(FINAL_NETLIST) $(SCAN_REPORT),^chain |^scan_shift )
@@ -40,6 +41,14 @@ xprop_rtl:
 
 xprop_netlist:
 	$(call run_check,xprop_netlist,SIMULATE="$(SIMULATE)" scripts/xprop.sh $(FINAL_NETLIST),^xprop )
+
+clock_gates: clock_gates_rtl clock_gates_netlist
+
+clock_gates_rtl:
+	$(call run_check,clock_gates_rtl,SIMULATE="$(SIMULATE)" scripts/clock_gates.sh rtl,^run |^clock_gates )
+
+clock_gates_netlist:
+	$(call run_check,clock_gates_netlist,SIMULATE="$(SIMULATE)" scripts/clock_gates.sh $(FINAL_NETLIST),^run |^clock_gates )
 
 clock_tree:
 	$(call run_check,clock_tree,LAYOUT="$(LAYOUT)" $(CORNER_LIBS) $(CLOCK_TREE_SPEFS) scripts/clock_tree.sh $(FINAL_LAYOUT),^(SS|TT|FF) |^clock_tree )
@@ -59,7 +68,7 @@ define expect_failure
 	@echo "$(1) failed as it should: $$(grep -m 1 -E '$(3)' $(CHECK_TESTS)/$(1).log)"
 endef
 
-checks_test: check_floorplan_test scan_shift_test xprop_test clock_tree_test vt_census_test utilization_test
+checks_test: check_floorplan_test scan_shift_test xprop_test clock_gates_test clock_tree_test vt_census_test utilization_test
 
 # The placed database with chain 3 shortened and chain 4 lengthened, chain 7 cut, and chain 15 ending on a synchroniser
 check_floorplan_test:
@@ -83,6 +92,13 @@ xprop_test:
 	@mkdir -p $(CHECK_TESTS)
 	@scripts/netlist_fault.sh 'u_rst_sync.rst_n_sync$$_DFF_P_' D "1'bx" < $(FINAL_NETLIST) > $(CHECK_TESTS)/reset_unknown.v
 	$(call expect_failure,xprop,FLOW_BUILD=$(CHECK_TESTS) SIMULATE="$(SIMULATE)" scripts/xprop.sh $(CHECK_TESTS)/reset_unknown.v,xprop FAIL control outputs unknown)
+
+# The RTL with the interpolator's clock gate always enabled
+clock_gates_test:
+	@mkdir -p $(CHECK_TESTS)/interp_always_on
+	@sed 's/(interp_enable)/(1'"'"'b1)/' rtl/me_interp.sv > $(CHECK_TESTS)/interp_always_on/me_interp.sv
+	@sed 's@^rtl/me_interp.sv@$(CHECK_TESTS)/interp_always_on/me_interp.sv@' $(RTL_FILES) > $(CHECK_TESTS)/interp_always_on/files.f
+	$(call expect_failure,clock_gates,FLOW_BUILD=$(CHECK_TESTS) RTL_FILES=$(CHECK_TESTS)/interp_always_on/files.f SIMULATE="$(SIMULATE)" scripts/clock_gates.sh rtl,clock gate u_interp.u_gate.u_icg. ran in clk cycle)
 
 # The placed layout, whose clock nets have no tree yet. Then the final layout with no sign-off extraction at SS, and
 # with the extraction of a run whose own layout is the recovered one.
