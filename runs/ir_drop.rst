@@ -272,7 +272,8 @@ Not checked
   (commit f2a9fa0) was not run on its own, because its closed DEF is that of closure.
 - Sign-off times the clock with ideal supplies, so the effect of 12 mV of drop at the SRAM clock buffers on
   the macros' clock arrival was not timed.
-- The power check charges the 128x64 source buffer 3.16 mW, about as much as each 256x64 macro, where the
-  specification's Power grid and IR drop section charges it 2 mW. We did not look into why. Its pins are at
-  8.2 mV, away from the worst.
+- The power check gives each macro the power of its typical model at the workload, 3.15 to 3.18 mW, the
+  128x64 source buffer 3.16 mW among them. The estimates of 3 mW and 2 mW in the limits are added on top of
+  that, as the integration notes (section Power) say for the power figures. The source buffer's pins are at 8.2 mV, away from
+  the worst.
 - Current density is not judged by the check, and we did not judge it either.
