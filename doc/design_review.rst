@@ -6,12 +6,14 @@ The architecture was reviewed before any design work by reviewers who had no par
 corrected plan was reviewed a second time, and one more fault (finding 16) turned up while the group spans were derived for the
 specification. Finding 17 turned up when the affine subblock positions of the RTL were checked against the host rule. Findings 1 to 16
 are fixed in the specification or the interface specification. Findings 18 to 20 came from the first whole sign-off of the layout, and
-are fixed in the clock-tree and routing stages.
+are fixed in the clock-tree and routing stages. Findings 21 to 26 came from reading the released layout and its records before
+hand-off: three mutants that the testbench did not catch, a rise of the static IR drop, and two faults of the build scripts.
 
 A status of "passes" means that every check in that row has run on this design and passed. The bench runs pass in Verilator at C = 12
 and C = 16, the RTL assertions are active in every bench run, all 51 unit tests of the reference model pass, and the case generator's
 condition checks pass for every case. "Planned" means that a check in the row is later work and has not run. Run closure is the
-whole sign-off of the closed layout from a clean checkout of commit acd76ef.
+whole sign-off of the closed layout from a clean checkout of commit acd76ef, and run release_1_1 the whole ``make signoff`` of both
+databases from a clean checkout of commit 168e4ac.
 
 .. list-table::
    :header-rows: 1
@@ -206,4 +208,65 @@ whole sign-off of the closed layout from a clean checkout of commit acd76ef.
      - Router wires use M2 to M7, and M1 carries only the cells' pins (specification, Pins).
      - Run closure: sign-off drc check with its own draw and the draws of seeds 2 and 3, routing check. The router's own check
        after detailed routing and after the repair stage.
+     - passes
+   * - 21
+     - The interpolator's clock gate could stay open. The mutant that holds ``interp_enable`` at 1 on the ENA pin of
+       ``u_interp.u_gate.u_icg`` changes no port, so every bench run passed with it, and nothing stated when a gated clock must stop.
+     - minor
+     - The specification lists the 37 clock gates of the RTL with their enables, and two rules tied to port events: no gated clock
+       rises while the block is idle, and the interpolator's clock runs only in the fractional and affine phases (specification,
+       Clock gates).
+     - ``make clock_gates`` runs the 11 bench runs with a monitor bound to the kit's clock-gate cells, on the RTL and on the final
+       netlists of both databases (in ``make signoff``). ``make clock_gates_test`` fails on an RTL copy with that enable tied to 1. The
+       sign-off mutants check still counts the mutant as a survivor, because its bench may not bind into the design.
+     - passes
+   * - 22
+     - Bit 123 of ``u_refill_skid.skid_data`` inverted survived every run. That bit is the weight-8 bit of the last sample of every
+       stripe (window column x with x mod 16 = 15). The skid's second entry never fills after reset, because every beat at its
+       output is one that the fetcher still expects, so its data is never read and no test can reach the bit.
+     - minor
+     - No change. The skid buffer is generic, and its second entry is redundant on the refill port.
+     - ``make formal`` proves by k-induction that ``skid_valid`` of ``u_refill_skid`` stays 0 after the first core reset, on the
+       unmodified RTL with every other unit's outputs free (in ``make signoff``). ``make formal_test`` fails on a false claim with a
+       counterexample at step 4. The mutant stays a survivor of the sign-off mutants check.
+     - passes
+   * - 23
+     - No case decided ``band_free`` of band 11. The mutant that holds the load condition ``ext_read_d[2] & (ext_count_d[2] == k)`` of
+       ``u_fetch.band_free`` at 0 survived, because no candidate past the window's right edge depended on band 11 being free.
+     - minor
+     - No RTL change. The clamp case ends with a raster from X0 + 120 across band 11, with F = X0 + 128 there (every candidate valid)
+       and F = X0 + 129 (none valid), and the generator checks both verdicts.
+     - Bench run clamp, which fails with the mutant from zero and all-ones starts (result beats 34 and 36). Sign-off mutants check:
+       the mutant is caught by run clamp.
+     - passes
+   * - 24
+     - Static IR drop rose from 1.31% and 1.36% in the first sign-off to 1.61% and 1.73% in run closure on the same grid. The four
+       worst nodes of each net are the SRAM clock buffers that the clock-tree stage places beside the clock pins at the top of the
+       macro row, up to 4.3 um along the M1 and M2 rails from the nearest via, where 24 uA drops 2.8 mV.
+     - minor
+     - No change. The figure is right for the layout and within the 2% limit, with 0.39 and 0.27 points to spare. Placing each SRAM
+       clock buffer on the nearest strap pair of its channel would bring the drop back to about 1.32% and 1.36%, and is left for a
+       later layout (run record "Static IR drop of the closed layout").
+     - The sign-off ir check on a rebuild of the first sign-off's layout, on route_m1's layout and in run closure, compared node by
+       node. The ir check of run release_1_1 (1.61% and 1.73%).
+     - passes
+   * - 25
+     - ``make signoff`` rebuilt the layouts after sign-off. A make called from a recipe took the platform's exported library lists
+       from the environment and appended the LVT and SLVT views again, so every stage's input list changed and ``checks_recovered``
+       ran the flow and the recovery again. The stage lists came from rules that ``make -q`` always took as out of date.
+     - moderate
+     - The appended lists start empty at every make depth, and the input lists are written while make reads the Makefile, so that
+       ``make -q`` sees the state of the build.
+     - Run release_1_1: ``make -q final recover handoff`` exits 0 after its ``make signoff``, which rebuilt nothing after sign-off.
+       The library lists printed at make depths 0 and 1 are equal.
+     - passes
+   * - 26
+     - The clock-tree check took the newest sign-off SPEF under ``build/signoff``. It measured the closed layout with the recovered
+       run's parasitics, and the recovered layout with the kit's own extraction after a rebuild, and its summary named one corner's
+       source only.
+     - minor
+     - make names each corner's SPEF from the sign-off run of the layout measured. The script fails when a file is missing or when the
+       run's configuration or its record of the layout names another layout, and it names the source of every corner.
+     - ``make checks`` and ``make checks_recovered`` in run release_1_1, each naming its own run's SPEFs. ``make checks_test`` fails
+       on a missing SPEF and on the SPEF of a run whose layout is the recovered one.
      - passes

@@ -162,3 +162,14 @@ are those of the synthesised netlist for the placement runs and of the final lay
      - 122,688
      - 20,032
      - `ir_drop <ir_drop.rst>`__
+   * - release_1_1
+     - 168e4ac (both databases)
+     - GDS, whole ``make signoff`` from a clean checkout, SIGNOFF PASS for both
+     - +25.1 closed, +2.4 recovered (sign-off, SS)
+     - 0
+     - +10.2 closed, +10.0 recovered (sign-off, FF)
+     - not changed
+     - 0 in the drawn windows
+     - 123,762
+     - 20,146
+     - `release_1_1 <release_1_1.rst>`__
