@@ -72,7 +72,9 @@ The cell counts below come from the first synthesis at C = 12.
 
 The netlist holds 23,984 registers and takes 21,455 um2 with the macros. SRAMs, clock gates and synchronizers are placed behind
 wrappers (``me_sram_256x64``, ``me_sram_128x64``, ``me_clock_gate``, ``me_sync``, ``me_reset_sync``), and every valid/ready port has a
-two-entry skid buffer (``me_skid``).
+two-entry skid buffer (``me_skid``). On the refill port the second entry never fills after a core reset, because the fetcher
+opens the port for exactly the beats that it still expects and always takes a beat that waits. A formal proof shows this
+(``make formal``), so that entry and its 128 data bits are redundant there and no test can reach them.
 
 The plan was about 50,000 cells with C = 16. A trial synthesis at C = 16 gave 114,262 cells, because the interpolator and the affine
 unit came out at four and five times the architecture's estimates of 8,000 and 9,000 cells. C moves mainly the SAD array, and the
