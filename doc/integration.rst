@@ -7,9 +7,11 @@ session. Each is a flat ASAP7 hard block of 123,762 cells and seven SRAM macros.
 edge and window refill on its north edge, and returns results on its east edge. The core runs on ``clk`` at 1.125 GHz, and the register
 port runs on its own ``reg_clk`` at 250 MHz. What is seen at the ports is specified in the interface specification.
 
-We hand over the leakage-recovered database of release 1.0 (commit 1766aba). It is the closed layout with logic cells moved toward RVT,
-and its placement, wires, pins and clock tree are those of the closed layout. Run closure, the whole sign-off of the closed database,
-and run release_1_0, the whole sign-off of the recovered one with the release bars, both ended SIGNOFF PASS. The other figures come from the build of commit 08ba64f, and each names the
+We hand over the leakage-recovered database of release 1.1 (commit 168e4ac), whose layout is byte for byte that of release 1.0
+(commit 1766aba). It is the closed layout with logic cells moved toward RVT, and its placement, wires, pins and clock tree are those of
+the closed layout. Run closure, the whole sign-off of the closed database, and run release_1_0, the whole sign-off of the recovered one
+with the release bars, both ended SIGNOFF PASS, and so did both sign-offs of run release_1_1, one ``make signoff`` from a clean
+checkout of commit 168e4ac that built both databases from the RTL in 124 minutes. The other figures come from the build of commit 08ba64f, and each names the
 make target that produced it.
 
 Outline and pins
@@ -100,8 +102,8 @@ Figure (ps)                             SS              TT            FF        
 ``reg_clk`` mean arrival                69.3            not measured  44.4            make port_timing on the views of commit 08ba64f
 ======================================  ==============  ============  ==============  ================================================
 
-Insertion and skew come from our clock-tree script (``make checks_recovered`` after run release_1_0) with sign-off's SPEF of the
-recovered layout, over all 23,955 register and SRAM clock pins of ``clk`` and the 68 of ``reg_clk``. Run closure gave the same figures
+Insertion and skew come from our clock-tree script (``make checks_recovered`` after runs release_1_0 and release_1_1) with sign-off's
+SPEF of the recovered layout, over all 23,955 register and SRAM clock pins of ``clk`` and the 68 of ``reg_clk``. Run closure gave the same figures
 on the closed layout, because the recovery leaves the tree alone.
 
 The mean arrival is the reference of the port budgets below. It is the mean over the register clock pins (macros and clock gates left
