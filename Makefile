@@ -1,7 +1,17 @@
 # niltava_me from RTL to GDS and sign-off
 
 DESIGN := niltava_me
-BUILD ?= build/$(DESIGN)
+
+# Outline: the released one, or the compact derivative laid out from the same netlist. Each is a level of its own.
+OUTLINE ?= released
+OUTLINE_LEVELS := released:$(DESIGN) compact:$(DESIGN)_compact
+LEVEL := $(patsubst $(OUTLINE):%,%,$(filter $(OUTLINE):%,$(OUTLINE_LEVELS)))
+$(if $(LEVEL),,$(error OUTLINE is released or compact, not $(OUTLINE)))
+BUILD ?= build/$(LEVEL)
+export OUTLINE LEVEL
+
+# Settings by stage, and what the compact outline sets differently
+SETTINGS_FILES := flow/settings.tcl $(if $(filter compact,$(OUTLINE)),flow/settings_compact.tcl)
 
 # Platform, with all three thresholds and the slow corner for synthesis and placement
 FLOW_HOME ?= /opt/orfs/flow
@@ -28,9 +38,11 @@ export FAST_LIBS := $(BC_NLDM_LIB_FILES)
 export MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
 export CELL_LEFS := $(SC_LEF) $(ADDITIONAL_LEFS)
 export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-export SYNTH_NETLIST := $(BUILD)/1_synth.v
-export SYNTH_REPORTS := $(BUILD)/reports
-export SYNTH_HINTS := $(BUILD)/1_synth_hints
+# Both outlines start from the one synthesised netlist
+SYNTH_BUILD := build/$(DESIGN)
+export SYNTH_NETLIST := $(SYNTH_BUILD)/1_synth.v
+export SYNTH_REPORTS := $(SYNTH_BUILD)/reports
+export SYNTH_HINTS := $(SYNTH_BUILD)/1_synth_hints
 
 SOURCES := $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILES))
 CONSTRAINTS := $(SDC_FILE) constraints/$(DESIGN)_common.sdc
@@ -45,14 +57,14 @@ DRAW := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 MERGE_GDS := LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" CELL_GDS="$(GDS_FILES)" LAYER_TECH=$(KLAYOUT_TECH_FILE) \
 	klayout -zz -r flow/gds_merge.py
 
-.PHONY: all synth floorplan place cts route eco final check_floorplan equiv ci model signoff pictures clean
+.PHONY: all synth floorplan place cts route eco final check_floorplan congestion_map equiv ci model signoff pictures clean
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
 # The closed layout, its leakage recovery and the hand-off views
 all: final recover handoff
 
-synth: $(BUILD)/1_synth.v
+synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_3_pdn.odb
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
 cts: $(BUILD)/4_cts.odb
@@ -67,7 +79,7 @@ final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 # $(call inputs,LIST,FILES,NAMES,SETTINGS) writes LIST and expands to its name.
 # Makes that run side by side each write a file of their own and rename it.
 inputs = $(if $(shell mkdir -p $(dir $(1)) && { sha256sum $(2) && printf '%s\n' $(KIT_VIEWS) $(3) \
-	&& { grep -E '^set ($(or $(4),-))_' flow/settings.tcl || true; }; } > $(1).$$$$ \
+	&& { grep -hE '^set ($(or $(4),-))_' $(SETTINGS_FILES) || true; }; } > $(1).$$$$ \
 	&& { cmp -s $(1).$$$$ $(1) && rm $(1).$$$$ || mv $(1).$$$$ $(1); } && echo done),$(1),$(error cannot write $(1)))
 
 define run_stage
@@ -77,11 +89,11 @@ define run_stage
 endef
 
 # Synthesis
-$(BUILD)/1_synth.v: $(call inputs,$(BUILD)/1_synth.inputs,$(RTL_FILES) $(SOURCES) $(CONSTRAINTS) tools/synth.tcl,$(SYNTHESIS_VERSION),synth)
+$(SYNTH_NETLIST): $(call inputs,$(SYNTH_BUILD)/1_synth.inputs,$(RTL_FILES) $(SOURCES) $(CONSTRAINTS) tools/synth.tcl,$(SYNTHESIS_VERSION),synth)
 	$(call run_stage,1_synth,$(SYNTHESIZE))
 
 # Floorplan, scan flops and power grid
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v \
+$(BUILD)/2_1_floorplan.odb: $(SYNTH_NETLIST) \
 		$(call inputs,$(BUILD)/2_1_floorplan.inputs,$(CONSTRAINTS) flow/floorplan.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),floorplan)
 	$(call run_stage,2_1_floorplan,$(LAYOUT) flow/floorplan.tcl)
 
@@ -127,6 +139,14 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(call inputs,$(BUILD)/6_final_gds.in
 $(BUILD)/6_final.png: $(BUILD)/6_final.def $(call inputs,$(BUILD)/6_final_picture.inputs,flow/picture.tcl)
 	$(call run_stage,6_final_picture,PICTURE_DEF=$< PICTURE=$@ $(DRAW) flow/picture.tcl)
 
+# Global-route congestion of the clock-tree database, as a map drawn from the router's guides
+congestion_map: $(BUILD)/4_cts.odb
+	$(call run_stage,congestion,GUIDES=$(BUILD)/4_cts.guide $(LAYOUT) flow/congestion.tcl)
+	python3 scripts/congestion_map.py $(BUILD)/4_cts.guide $(BUILD)/3_place.def $(BUILD)/reports/congestion.png \
+		> $(BUILD)/reports/congestion.txt
+	@grep -E 'Tightest' $(BUILD)/logs/congestion.log
+	@grep -E 'densest' $(BUILD)/reports/congestion.txt
+
 # Floorplan targets, held against the floorplan and the placed design
 check_floorplan: $(BUILD)/2_3_pdn.odb $(BUILD)/3_place.odb
 	@CHECK_STAGE=floorplan CHECK_DB=$(BUILD)/2_3_pdn.odb $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
@@ -140,36 +160,76 @@ equiv: $(BUILD)/3_place.odb
 	$(call run_stage,4_equiv,$(EQUIVALENCE) $(BUILD)/3_place.v)
 	@tail -n 1 $(BUILD)/logs/4_equiv.log
 
-# Sign-off of record: the closed layout to GDS, its leakage recovery and hand-off views, the sign-off command on
-# both databases, then the project's own checks on both layouts and the formal proof of the RTL. SIGNOFF_ARGS and
-# RECOVERED_SIGNOFF_ARGS pass options such as --record or --release to the sign-off command.
-RECOVERED_SIGNOFF_CONFIG := signoff/$(DESIGN)_recovered.toml
+# Sign-off of record, for each outline in SIGNOFF_OUTLINES: the closed layout to GDS, its leakage recovery and
+# hand-off views, the sign-off command on both databases, then the project's own checks on both layouts; and the
+# formal proof of the RTL. The outlines' flows run side by side on cores of their own, and so do their sign-offs.
+# SIGNOFF_ARGS and RECOVERED_SIGNOFF_ARGS pass options such as --record or --release to the sign-off command.
+RECOVERED_SIGNOFF_CONFIG := signoff/$(LEVEL)_recovered.toml
+SIGNOFF_OUTLINES ?= released compact
+OUTLINE_CPUS_released := 0-6
+OUTLINE_CPUS_compact := 7-13
 
-signoff: final recover handoff
+.PHONY: signoff signoff_level $(addprefix layout_,released compact) $(addprefix signoff_,released compact)
+signoff:
+	$(MAKE) synth
+	status=0; \
+	$(MAKE) -k -j 2 $(addprefix layout_,$(SIGNOFF_OUTLINES)) || status=1; \
+	$(MAKE) -k -j 2 $(addprefix signoff_,$(SIGNOFF_OUTLINES)) || status=1; \
+	$(MAKE) formal || status=1; \
+	exit $$status
+
+# Static patterns, because make looks for no implicit rule for a phony target
+$(addprefix layout_,released compact): layout_%:
+	$(MAKE) OUTLINE=$* CPUS=$(OUTLINE_CPUS_$*) final recover handoff
+
+$(addprefix signoff_,released compact): signoff_%:
+	$(MAKE) OUTLINE=$* CPUS=$(OUTLINE_CPUS_$*) signoff_level
+
+signoff_level: final recover handoff
 	status=0; \
 	signoff run -j 4 $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) || status=1; \
 	signoff run -j 4 $(RECOVERED_SIGNOFF_ARGS) $(RECOVERED_SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks_recovered || status=1; \
-	$(MAKE) formal || status=1; \
 	exit $$status
 
-# The README's small picture of the final layout (ImageMagick)
+# Static IR drop with the encoder's M8 straps at another phase: make ir_phase IR_FIRST_Y=37. The configuration is
+# the level's own (or IR_CONFIG) with the feed points of that phase, written into the build folder.
+IR_FIRST_Y ?= 20
+IR_CONFIG ?= $(SIGNOFF_CONFIG)
+IR_NAME = $(basename $(notdir $(IR_CONFIG)))_ir_$(IR_FIRST_Y)
+IR_BUILD = build/$(IR_NAME)
+
+.PHONY: ir_phase
+ir_phase:
+	@mkdir -p $(IR_BUILD)
+	python3 scripts/feed_points.py $(BUILD)/6_final.def $(IR_FIRST_Y) "$(LEVEL): feed points with the first M8 strap at y = $(IR_FIRST_Y) um" \
+		> $(IR_BUILD)/power.toml
+	grep -q '"signoff/$(LEVEL)_power.toml"' $(IR_CONFIG)
+	sed -e 's#"signoff/$(LEVEL)_power.toml"#"$(IR_BUILD)/power.toml"#' -e '1i name = "$(IR_NAME)"' $(IR_CONFIG) > $(IR_BUILD)/config.toml
+	signoff run -j 2 $(IR_BUILD)/config.toml --only power,ir --out build/signoff/$(IR_NAME)
+
+# The README's small pictures of the final layouts (ImageMagick), the compact one at half the released one's scale
+PICTURE_released := doc/images/layout.png
+PICTURE_compact := doc/images/layout_compact.png
+PICTURE_WIDTH_released := 640
+PICTURE_WIDTH_compact := 290
+
 pictures: $(BUILD)/6_final.png
-	convert $< -resize 640x -colors 16 PNG8:doc/images/layout.png
+	convert $< -resize $(PICTURE_WIDTH_$(OUTLINE))x -colors 16 PNG8:$(PICTURE_$(OUTLINE))
 
 # Reference model's own tests
 model:
 	python3 -m unittest discover -s model
 
-# Continuous integration: model, function checks with mutants and coverage, the flow through placement,
-# equivalence and the constraints of the placed design. The function checks and the layout run side by side
-# on their own cores, and equivalence and the early sign-off of the placed design side by side after placement.
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# Continuous integration: model, function checks with mutants and coverage, and on each outline the flow through
+# placement, equivalence and the constraints of the placed design. The function checks and the layout run side by
+# side on their own cores, and equivalence and the early sign-off of each placed design side by side after placement.
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 CI_FUNCTION_CPUS ?= 8-14
 CI_EARLY_CPUS ?= 4-7
 
-.PHONY: ci_function ci_layout ci_early
+.PHONY: ci_function ci_layout ci_outline ci_early
 ci: model
 	$(MAKE) -j 2 ci_function ci_layout
 
@@ -178,11 +238,16 @@ ci_function:
 		--out build/signoff/ci_function
 
 ci_layout:
+	$(MAKE) synth
+	$(MAKE) OUTLINE=released ci_outline
+	$(MAKE) OUTLINE=compact ci_outline
+
+ci_outline:
 	$(MAKE) place check_floorplan
 	$(MAKE) -j 2 equiv ci_early CPUS=0-3 THREADS=4
 
 ci_early: $(BUILD)/3_place.odb
-	taskset -c $(CI_EARLY_CPUS) signoff run $(SIGNOFF_CONFIG) -j 2 --early $(BUILD)/3_place.def --out build/signoff/ci_early
+	taskset -c $(CI_EARLY_CPUS) signoff run $(SIGNOFF_CONFIG) -j 2 --early $(BUILD)/3_place.def --out build/signoff/$(LEVEL)_early
 
 clean:
 	rm -rf $(BUILD)

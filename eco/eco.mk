@@ -1,7 +1,7 @@
 # Leakage recovery on the closed, routed database, its views, and the project's checks on its layout
 
 CLOSED_BUILD ?= $(BUILD)
-RECOVERED_BUILD ?= build/$(DESIGN)_recovered
+RECOVERED_BUILD ?= build/$(LEVEL)_recovered
 RECOVERED_VIEWS := $(addprefix $(RECOVERED_BUILD)/6_final.,odb def v sdc)
 
 .PHONY: recover checks_recovered leakage_target
@@ -29,7 +29,7 @@ $(RECOVERED_BUILD)/6_final.png: $(RECOVERED_BUILD)/6_final.def $(call inputs,$(R
 	$(call recover_step,recover_picture,PICTURE_DEF=$< PICTURE=$@ $(DRAW) flow/picture.tcl)
 
 # Leakage target of the recovered database's sign-off, from the closed database and sign-off's report on it
-LEAKAGE_REFERENCE ?= build/signoff/$(DESIGN)/report.json
+LEAKAGE_REFERENCE ?= build/signoff/$(LEVEL)/report.json
 
 leakage_target: $(CLOSED_BUILD)/6_final.def $(LEAKAGE_REFERENCE)
 	@mkdir -p $(RECOVERED_BUILD)/logs $(RECOVERED_BUILD)/reports
@@ -40,7 +40,7 @@ leakage_target: $(CLOSED_BUILD)/6_final.def $(LEAKAGE_REFERENCE)
 # The project's checks on the recovered layout. Scan chains, floorplan and placement are those of the closed build,
 # which the recovery leaves as they were.
 checks_recovered: $(RECOVERED_VIEWS)
-	$(MAKE) checks CHECKS_BUILD=$(RECOVERED_BUILD) SIGNOFF_RUN=build/signoff/$(DESIGN)_recovered \
+	$(MAKE) checks CHECKS_BUILD=$(RECOVERED_BUILD) SIGNOFF_RUN=build/signoff/$(LEVEL)_recovered \
 		FINAL_NETLIST=$(RECOVERED_BUILD)/6_final.v FINAL_LAYOUT=$(RECOVERED_BUILD)/6_final.def \
 		PLACED_LAYOUT=$(CLOSED_BUILD)/3_place.odb FLOORPLAN_LAYOUT=$(CLOSED_BUILD)/2_3_pdn.odb \
 		SCAN_REPORT=$(CLOSED_BUILD)/reports/scan_chains.txt

@@ -2,7 +2,7 @@
 source flow/common.tcl
 
 read_libraries
-read_verilog $build/1_synth.v
+read_verilog $::env(SYNTH_NETLIST)
 link_design $design
 read_constraints $::env(SDC_FILE)
 check_constraints 2_1_floorplan

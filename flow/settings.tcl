@@ -64,3 +64,8 @@ set route_fillers {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set eco_setup_margin 3
 set eco_hold_margin 8
 set eco_slew_margin 10
+
+# The compact outline's own values
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"} {
+    source flow/settings_compact.tcl
+}

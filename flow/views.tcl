@@ -3,7 +3,9 @@ source flow/common.tcl
 
 set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_BUILD)
-set sdc $views/$design.sdc
+# Files are named by level, so that each outline's views can stand beside the other's. The cell is the design.
+set level $::env(LEVEL)
+set sdc $views/$level.sdc
 set reports $views/reports/$corner
 file mkdir $reports
 read_db $::env(VIEWS_DB)
@@ -26,10 +28,10 @@ if {$corner eq "none"} {
 
     # Abstract
     # Every layer in use, M1 to M7, is blocked over the whole die, and the pins stay on the die edge.
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
 
     # Netlist without fill and tap cells
-    write_verilog -remove_cells {FILLER* TAPCELL*} $views/$design.v
+    write_verilog -remove_cells {FILLER* TAPCELL*} $views/$level.v
     exit
 }
 
@@ -49,8 +51,8 @@ read_constraints $sdc
 source $::env(SET_RC_TCL)
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/${design}_$corner.spef
-read_spef $views/${design}_$corner.spef
+write_spef $views/${level}_$corner.spef
+read_spef $views/${level}_$corner.spef
 report_parasitic_annotation -report_unannotated > $reports/annotation.txt
 
 # Timing at this corner
@@ -66,4 +68,4 @@ report_clock_latency -digits 1 >> $reports/timing.txt
 unset_path_exceptions -from [get_clocks clk] -to [get_clocks reg_clk]
 unset_path_exceptions -from [get_clocks reg_clk] -to [get_clocks clk]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

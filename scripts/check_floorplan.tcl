@@ -1,8 +1,15 @@
 # Holds a saved floorplan or placement, and the flow's settings, to the floorplan targets
 source flow/settings.tcl
 
-# Targets of the specification, and the least keep-outs that the SRAM pins need
-set target_utilisation 53.0
+# Targets of the specification for each level, and the least keep-outs that the SRAM pins need
+# Utilisation counts taps too, so the floorplan may lie up to 2 points above the target, and for the released level
+# also up to 2 below it. The compact level must reach its target.
+set level $::env(LEVEL)
+switch -- $level {
+    niltava_me { lassign {53.0 51.0 55.0} target_utilisation least_utilisation most_utilisation }
+    niltava_me_compact { lassign {65.0 65.0 67.0} target_utilisation least_utilisation most_utilisation }
+    default { error "check_floorplan: no targets for level $level" }
+}
 set target_aspect 1.6
 set target_layers M1-M7
 set least_halo 2.0
@@ -71,7 +78,8 @@ foreach inst [$block getInsts] {
 }
 set utilisation [expr {100.0 * $cell_area / ($core_width * $core_height)}]
 if {$stage eq "floorplan"} {
-    check [near $utilisation $target_utilisation 2.0] [format "utilisation %.1f%%, target %.0f%% +- 2" $utilisation $target_utilisation]
+    check [expr {$utilisation >= $least_utilisation && $utilisation <= $most_utilisation}] \
+        [format "utilisation %.1f%%, target %.0f%% to %.0f%%" $utilisation $least_utilisation $most_utilisation]
 }
 
 # SRAMs: maps at the northwest corner, window banks east of them, all flush with the north core edge
@@ -424,8 +432,8 @@ if {$stage ne "floorplan"} {
 }
 set chain_summary [expr {[dict size $chain_lengths] ? ", [dict size $chain_lengths] scan chains of [join [lsort -unique -integer [dict values $chain_lengths]] {, }] flops" : ""}]
 
-puts [format "check_floorplan %s: utilisation %.1f%%, core %.1f x %.1f um%s, %d checks, %d failed" \
-    $stage $utilisation $core_width $core_height $chain_summary $checked [llength $failures]]
+puts [format "check_floorplan %s %s: utilisation %.1f%%, core %.1f x %.1f um%s, %d checks, %d failed" \
+    $level $stage $utilisation $core_width $core_height $chain_summary $checked [llength $failures]]
 foreach failure [lrange $failures 0 40] {
     puts "FAIL $failure"
 }

@@ -12,7 +12,7 @@ CHECK_TESTS := $(CHECKS_BUILD)/check_tests
 CORNER_LIBS := SS_LIBS="$(WC_NLDM_LIB_FILES)" TT_LIBS="$(TC_NLDM_LIB_FILES)" FF_LIBS="$(BC_NLDM_LIB_FILES)"
 
 # The sign-off run of the layout that the checks measure, whose extraction the clock-tree check reads
-SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+SIGNOFF_RUN ?= build/signoff/$(LEVEL)
 CLOCK_TREE_SPEFS = $(foreach corner,SS TT FF,$(corner)_SPEF=$(SIGNOFF_RUN)/parasitics/$(corner).spef)
 
 .PHONY: checks scan_shift xprop xprop_rtl xprop_netlist clock_tree vt_census utilization
@@ -102,7 +102,7 @@ clock_gates_test:
 
 # The placed layout, whose clock nets have no tree yet. Then the final layout with no sign-off extraction at SS, and
 # with the extraction of a run whose own layout is the recovered one.
-OTHER_RUN := $(CHECK_TESTS)/signoff/$(DESIGN)_recovered
+OTHER_RUN := $(CHECK_TESTS)/signoff/$(LEVEL)_recovered
 NO_SPEF := $(foreach corner,SS TT FF,$(corner)_SPEF=$(CHECK_TESTS)/signoff/none/$(corner).spef)
 OTHER_SPEFS := $(foreach corner,SS TT FF,$(corner)_SPEF=$(OTHER_RUN)/parasitics/$(corner).spef)
 
@@ -113,9 +113,9 @@ clock_tree_test:
 		scripts/clock_tree.sh $(FINAL_LAYOUT),clock_tree FAIL no sign-off SPEF at SS)
 	@mkdir -p $(OTHER_RUN)/parasitics
 	@touch $(foreach corner,SS TT FF,$(OTHER_RUN)/parasitics/$(corner).spef)
-	@echo '{"name": "$(DESIGN)_recovered", "inputs": {}}' > $(OTHER_RUN)/report.json
+	@echo '{"name": "$(LEVEL)_recovered", "inputs": {}}' > $(OTHER_RUN)/report.json
 	$(call expect_failure,clock_tree_other_layout,FLOW_BUILD=$(CHECK_TESTS) LAYOUT="$(LAYOUT)" $(CORNER_LIBS) $(OTHER_SPEFS) \
-		scripts/clock_tree.sh $(BUILD)/6_final.def,clock_tree FAIL .*belongs to run $(DESIGN)_recovered, whose layout is)
+		scripts/clock_tree.sh $(BUILD)/6_final.def,clock_tree FAIL .*belongs to run $(LEVEL)_recovered, whose layout is)
 
 # The netlist with every RVT cell made SLVT
 vt_census_test:

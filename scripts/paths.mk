@@ -1,7 +1,7 @@
 # Worst paths and hold buffers of the routed design, for leakage recovery
 
 PATHS_DB ?= $(BUILD)/6_final.odb
-PATHS_SPEF ?= build/signoff/$(DESIGN)/parasitics
+PATHS_SPEF ?= build/signoff/$(LEVEL)/parasitics
 PATHS_WORK ?= $(BUILD)/paths
 PATHS_REPORT ?= $(BUILD)/reports/paths_report.txt
 

@@ -1,8 +1,6 @@
 #!/bin/bash
 # Utilisation of the placed and final layouts against the floorplan's outline: utilization.sh FLOORPLAN DESIGN...
 set -uo pipefail
-target_utilisation=53.0
-utilisation_tolerance=0.5
 target_aspect=1.6
 aspect_tolerance=0.01
 
@@ -10,6 +8,13 @@ fail() {
     echo "utilization FAIL $*"
     exit 1
 }
+
+# Floorplan utilisation of each level: the released outline at 53% +- 0.5, the compact one at 65% or more
+case "${LEVEL:-}" in
+    niltava_me) target_utilisation=53.0; least_utilisation=52.5; most_utilisation=53.5 ;;
+    niltava_me_compact) target_utilisation=65.0; least_utilisation=65.0; most_utilisation=65.5 ;;
+    *) fail "no floorplan target for level '${LEVEL:-}'" ;;
+esac
 
 [ -n "${LAYOUT:-}" ] || fail "no layout command (LAYOUT), run it through make"
 [ $# -ge 2 ] || fail "usage: utilization.sh FLOORPLAN DESIGN..."
@@ -28,8 +33,8 @@ floorplan_utilisation=$utilisation
 printf '%-40s core %7.2f x %6.2f um, aspect %s, utilisation %5.1f%%\n' "$floorplan" "$width" "$height" "$aspect" "$utilisation"
 
 misses=()
-awk -v u="$utilisation" -v t=$target_utilisation -v d=$utilisation_tolerance 'BEGIN { exit !(u >= t - d && u <= t + d) }' \
-    || misses+=("floorplan utilisation $utilisation%, target $target_utilisation%")
+awk -v u="$utilisation" -v least=$least_utilisation -v most=$most_utilisation 'BEGIN { exit !(u >= least && u <= most) }' \
+    || misses+=("floorplan utilisation $utilisation%, target $least_utilisation% to $most_utilisation%")
 awk -v a="$aspect" -v t=$target_aspect -v d=$aspect_tolerance 'BEGIN { exit !(a >= t - d && a <= t + d) }' \
     || misses+=("aspect $aspect, target $target_aspect")
 
@@ -46,4 +51,4 @@ done
 if [ ${#misses[@]} -gt 0 ]; then
     fail "$(IFS=';'; echo "${misses[*]}" | sed 's/;/, /g')"
 fi
-echo "utilization PASS floorplan $floorplan_utilisation% (target $target_utilisation%), aspect $aspect$figures"
+echo "utilization PASS $LEVEL floorplan $floorplan_utilisation% (target $least_utilisation% to $most_utilisation%), aspect $aspect$figures"
