@@ -17,6 +17,42 @@ niltava_me,setup_slack_ns,0.025107
 niltava_me,synth_cells,109769
 niltava_me,timed_endpoints,97918
 niltava_me,wire_length_um,771474
+niltava_me_compact,bench_cu_cycles,1993
+niltava_me_compact,bench_cu_interval,1678
+niltava_me_compact,bench_cu_latency,7275
+niltava_me_compact,bench_sad_columns,12
+niltava_me_compact,cell_area_um2,20126.7
+niltava_me_compact,core_area_um2,35855.2
+niltava_me_compact,cu_cycle_margin,189.667
+niltava_me_compact,die_area_um2,37522.4
+niltava_me_compact,excepted_endpoints,120
+niltava_me_compact,exceptions,9
+niltava_me_compact,hold_slack_ns,0.010102
+niltava_me_compact,max_delays_ns,14.889
+niltava_me_compact,period_ns,0.889
+niltava_me_compact,power_mw,70.8287
+niltava_me_compact,setup_slack_ns,0.020408
+niltava_me_compact,synth_cells,109769
+niltava_me_compact,timed_endpoints,97918
+niltava_me_compact,wire_length_um,735978
+niltava_me_compact_recovered,bench_cu_cycles,1993
+niltava_me_compact_recovered,bench_cu_interval,1678
+niltava_me_compact_recovered,bench_cu_latency,7275
+niltava_me_compact_recovered,bench_sad_columns,12
+niltava_me_compact_recovered,cell_area_um2,20126.7
+niltava_me_compact_recovered,core_area_um2,35855.2
+niltava_me_compact_recovered,cu_cycle_margin,189.667
+niltava_me_compact_recovered,die_area_um2,37522.4
+niltava_me_compact_recovered,excepted_endpoints,120
+niltava_me_compact_recovered,exceptions,9
+niltava_me_compact_recovered,hold_slack_ns,0.009996
+niltava_me_compact_recovered,max_delays_ns,14.889
+niltava_me_compact_recovered,period_ns,0.889
+niltava_me_compact_recovered,power_mw,70.5544
+niltava_me_compact_recovered,setup_slack_ns,0.002318
+niltava_me_compact_recovered,synth_cells,109769
+niltava_me_compact_recovered,timed_endpoints,97918
+niltava_me_compact_recovered,wire_length_um,735978
 niltava_me_recovered,bench_cu_cycles,1993
 niltava_me_recovered,bench_cu_interval,1678
 niltava_me_recovered,bench_cu_latency,7275
