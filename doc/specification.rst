@@ -906,6 +906,145 @@ least 30%. Leakage recovery is an ECO on the closed, routed database. It moves c
 order of slack, and leaves clock-tree cells and port registers alone. Placement, wires, pins and outline stay frozen. Every timing target
 must still hold afterwards, and the ECO has its own sign-off configuration with the same limits. The hand-off carries the final Vt census.
 
+Compact outline
+===============
+
+The level ``niltava_me_compact`` lays out the netlist of ``niltava_me`` on a smaller outline, started at 65% utilisation instead of
+53%, because every square micron of a unit is spent sixteen times in the encoder. The RTL, the synthesised netlist (both outlines start
+from the same one), the constraints and modes, the clocks, the port budgets and every target other than the outline stay as they are.
+The level has limits of its own, with an outline target of 1.6:1 and at least 65% by the count of `Size`_, and its leakage recovery is
+the level ``niltava_me_compact_recovered``. The released level keeps its 53% outline and rebuilds to the same DEFs. Placed figures
+below come from the compact trial, the first run of the level.
+
+Core and die
+------------
+
+The cells with scan flops and the macros take 23,306.6 um2, so at 65% the core may take at most 35,856 um2, about 149.7 um tall at
+1.6:1. We round it down to whole rows (0.270 um) and sites (0.054 um), because the level's limits hold the die at most 37,530 um2. One
+more site column would give 64.99% and a die of 37,531 um2, and one more row 64.89% and 37,588 um2, so rounding up either way misses
+both. The core margins are the released 2.052 um (x) and 2.16 um (y).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact
+     - Released
+   * - Core
+     - 554 rows of 4,439 sites, 239.706 x 149.580 um, 65.00%, aspect 1.603
+     - 615 rows of 4,914 sites, 265.356 x 166.050 um
+   * - Die
+     - 243.810 x 153.900 um, 37,522 um2
+     - 269.460 x 170.370 um, 45,908 um2
+
+The compact die is 8,386 um2 (18%) smaller, about 134,000 um2 over the sixteen units. The floorplan stage of the compact trial counts a
+slightly different set of cells and reports "cells with scan flops 18744.3 um2, macros 4574.6 um2, utilisation 65.0%".
+
+Macro row and logic
+-------------------
+
+The macro row keeps the released order and pairing, with the map pair at the northwest corner, the window banks east of it and every
+pin edge facing a 16 um channel. Three back-to-back pairs of 33.44 um and four channels take 164.3 um of the 239.7 um core width. The
+row is still 42.0 um deep, now 28% of the core height instead of 25%, and the strip east of it is about 75 um wide instead of about 100
+um. The source buffer stays on the west edge below the map pair, with its pins toward the core. The compact trial placed the macros
+(16.72 x 42.0 um, and 16.72 x 21.6 um for the source buffer) with their lower-left corners, in die coordinates, at:
+
+- ``u_map[0]`` R0 at x = 18.052 um and ``u_map[1]`` MY at 34.772 um, both at y = 109.728 um
+- ``u_win_bank[0]`` R0 at 67.492 um and ``u_win_bank[1]`` MY at 84.212 um, same y
+- ``u_win_bank[2]`` R0 at 116.932 um and ``u_win_bank[3]`` MY at 133.652 um, same y
+- ``u_src_buf`` MY at (2.052, 80.160) um
+
+The fetcher's read stage and the SAD columns stay under the window banks, and the cost compare and result registers at the east edge.
+The interpolator and the affine unit have about 13,500 um2 of cells, which would need 120% density in the 75 x 150 um east strip alone.
+At 65% the strip holds about half of them, so they sit in the east strip and in the rows south of the SAD array, about half in each,
+with no region constraint.
+
+Pin placement
+-------------
+
+Pins keep their edges and their order, and each interface gets its range by the released rules. The table gives the ranges measured on
+the placed layout of the compact trial, from the south or west end of the edge, and the pitch as the span over the pins less one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge, range and pitch
+   * - Window refill
+     - 130
+     - North, 67.5 to 150.3 um over the four window banks, 0.64 um
+   * - Commands
+     - 130
+     - West, 105.8 to 150.3 um, 0.35 um
+   * - Source samples
+     - 66
+     - West, 97.9 to 105.7 um, 0.12 um
+   * - Results
+     - 130
+     - East, 70.8 to 118.9 um, 0.37 um
+   * - Register port, clocks and resets
+     - 75
+     - West 3.1 to 11.4 um (11 pins, 0.84 um) and south 3.1 to 60.9 um (64 pins, 0.92 um)
+   * - Scan
+     - 33
+     - South, 61.0 to 121.8 um, 1.90 um
+
+The command and source pins may use 74.7 um of the west edge (76.2 to 150.8 um), as on the released outline. The placer takes 52.3 um
+of it, about 0.27 um a pin, and packs the source pins at the top of their range.
+
+Placement density
+-----------------
+
+We count the free rows as the core less the macros, with the four 16 x 42 um channels at half because their blockages hold them at 50%,
+and leave out tap cells and halos. The compact core has 35,855.2 - 4,574.6 - 1,344.0 = 29,936.6 um2 of free rows, and the 18,732.0 um2
+of cells fill 62.6% of them (released 38,143.8 um2 and 49.1%). If the clock tree, hold and repair buffers add the released 7.5%, the
+rows end at about 67%. The released global-placement target of 0.62 is below that and cannot run, so the compact level uses 0.70, which
+leaves 1.12 times the uniform density as headroom against 1.26 released.
+
+The released global route already had its fullest spot (116%) at the channel mouth between window banks 1 and 2 (run record "First
+clock tree and route"), and the window samples now fan out to the twelve SAD columns through a denser strip. The first compact run is
+therefore a trial through global placement and global route, and detailed routing starts only when global route shows no overflow. If
+three different, well-founded attempts at 65% leave overflow, the outline is set again before any closure work.
+
+Supply feed and IR drop
+-----------------------
+
+The grid is that of `Power grid and IR drop`_, with M7 straps every 10.8 um (VSS from x = 4.052 um, VDD from 4.724 um), and the compact
+core holds 22 VDD and 23 VSS straps instead of 25 of each. Where the encoder's M8 straps cross them at y = 20, 60, 100 and 140 um, that
+gives 88 and 92 feed points instead of 100, so a feed point carries about 14% more current on VDD and 9% more on VSS. The load is the
+released one. Of the 70.9 mW that the released block draws at the workload after recovery, 42.2 mW is charged to the SRAMs (22.2 mW by
+their typical models and 20 mW of estimates that sign-off adds on top) and about 28.7 mW to the cells, and it now falls on 82% of the
+area. Scaled from the 1.61% (VDD) and 1.73% (VSS) of run closure, the released arrangement would land near 1.9% to 2.1% on the compact
+outline.
+
+The released hot spot is at the SRAM clock buffers, up to 4.3 um along the M1 and M2 rails from the nearest via (run record "Static IR
+drop of the closed layout"). The plan stood each of them on the nearest M5 strap pair of its channel, in a step for the compact outline
+only. In the compact trial every such pair lay inside the channel's placement blockage, which the legaliser keeps clear, so each buffer
+ended beside the blockage, at most 0.7 um from where the released flow puts it, and the step was taken out again. The compact outline
+needs it less, because the top of its macro row lies 11.7 um above the nearest M8 strap (y = 140 um), against 28.2 um on the released
+outline. Both rails must stay at least 0.2 points under the 2% limit. The run record of the compact closure gives the measured drop.
+
+The compact core is 149.6 um tall, 3.74 pitches of the 40 um M8 grid, so at about a quarter of the possible offsets only three M8
+straps cross it, with 66 feed points on VDD and 69 on VSS. Sign-off feeds the nominal phase (y = 20, 60, 100 and 140 um), which the
+integration notes state as a placement condition, and the drop at a three-strap phase is measured as well.
+
+Clock insertion
+---------------
+
+The clock still enters at the southwest corner. The northeast corner of the core comes about 42 um closer in Manhattan distance and the
+top of the macro row about 16 um, so insertion should fall a little from the 302 ps of run closure at SS. The tree settings and the
+SRAM clocking are the released ones. The clock-tree stage of the compact trial built 268.7 to 298.4 ps of latency and 29.7 ps of skew, the tree builder's own estimate on placement wires and not a sign-off figure.
+Insertion at most 350 ps and skew at most 80 ps hold for this level too, at SS, TT and FF.
+
+Scan, Vt and leakage recovery
+-----------------------------
+
+Scan keeps its 16 chains and their rules, stitched by location on the compact placement, and the Vt rules are unchanged. Leakage
+recovery is the same ECO on the compact closed, routed database. Its frozen table names that database, and its leakage goal is derived
+from it in the same way as the released goal (run record "Leakage recovery") and set before the recovery runs.
+
+
 Hierarchy
 =========
 
