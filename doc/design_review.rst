@@ -8,12 +8,15 @@ specification. Finding 17 turned up when the affine subblock positions of the RT
 are fixed in the specification or the interface specification. Findings 18 to 20 came from the first whole sign-off of the layout, and
 are fixed in the clock-tree and routing stages. Findings 21 to 26 came from reading the released layout and its records before
 hand-off: three mutants that the testbench did not catch, a rise of the static IR drop, and two faults of the build scripts.
+Findings 27 to 34 came from the review of the plan for the compact derivative, by a reviewer who had no part in it, and are fixed in
+the specification's section on the compact outline.
 
 A status of "passes" means that every check in that row has run on this design and passed. The bench runs pass in Verilator at C = 12
 and C = 16, the RTL assertions are active in every bench run, all 51 unit tests of the reference model pass, and the case generator's
 condition checks pass for every case. "Planned" means that a check in the row is later work and has not run. Run closure is the
 whole sign-off of the closed layout from a clean checkout of commit acd76ef, and run release_1_1 the whole ``make signoff`` of both
-databases from a clean checkout of commit 168e4ac.
+databases from a clean checkout of commit 168e4ac. The compact runs (compact_trial, compact_closed, compact_recovered and the IR runs
+at other M8 phases) are described in the run record "Compact closure".
 
 .. list-table::
    :header-rows: 1
@@ -269,4 +272,79 @@ databases from a clean checkout of commit 168e4ac.
        run's configuration or its record of the layout names another layout, and it names the source of every corner.
      - ``make checks`` and ``make checks_recovered`` in run release_1_1, each naming its own run's SPEFs. ``make checks_test`` fails
        on a missing SPEF and on the SPEF of a run whose layout is the recovered one.
+     - passes
+   * - 27
+     - Free-row density of the compact outline was understated, and the released placement target could not run. With the macros
+       out and the channels counted at half, the cells fill 62.6% of the free rows at 65% utilisation (49.1% released), and about 67%
+       after the clock tree, hold and repair buffers add the released 7.5%. The global-placement target of 0.62 lies below that, and
+       the headroom over uniform density falls from 1.26 to about 1.12 at 0.70. The released global route already peaked at 116% at a
+       channel mouth.
+     - serious
+     - The compact level uses a global-placement target of 0.70. Its first run is a trial through global route, and if three
+       different, well-founded attempts at 65% leave overflow, the outline is set again before any closure work (specification,
+       Compact outline).
+     - Run compact_trial: global route ended with no overflow (117% at the tightest area, 0.9% of the die above 100%) at 65% with a
+       target of 0.70, and the congestion map is in the run record "Compact closure".
+     - passes
+   * - 28
+     - The strip east of the compact macro row cannot hold the interpolator and the affine unit. Their 13,500 um2 of cells in a 75 x
+       150 um strip (11,250 um2) would need 120% density, and at 65% the strip holds about half of them.
+     - moderate
+     - They are placed in the east strip and in the rows south of the SAD array, about half in each, with no region constraint on the
+       strip (specification, Compact outline).
+     - The placement picture, congestion map and unit census of run compact_trial. The placer put the interpolator in the east strip
+       and most of the affine unit in the rows south of the SAD array.
+     - passes
+   * - 29
+     - The compact plan kept every target of the requirements and then set 65% utilisation against their 53%.
+     - moderate
+     - ``niltava_me_compact`` is a separate level whose locked limits hold 1.6:1 and at least 65%, and ``niltava_me`` keeps 53%. The
+       floorplan check reads the target of each level (specification, Compact outline).
+     - The floorplan check in CI on both outlines (CI of release 1.2, ``runs/release_1_2.rst``), and the die goal of each level in runs
+       release_1_1 and compact_closed.
+     - passes
+   * - 30
+     - Only three M8 straps of the encoder cross the compact core at some offsets. The core is 149.6 um tall, 3.74 pitches of 40 um, so
+       at about a quarter of the offsets it gets three straps and 66 feed points on VDD (69 on VSS), and the drop would scale to about
+       2.0% to 2.2%.
+     - moderate
+     - Sign-off feeds the nominal phase (y = 20, 60, 100 and 140 um), which the integration notes state as a placement condition, and the
+       drop at a three-strap phase is measured as well (specification, Compact outline).
+     - The ir check of run compact_closed at the nominal phase (1.15% and 1.19%). Runs compact_ir_37 and compact_ir_32 at three-strap
+       phases read 2.17% to 2.29% and fail the limit, so the nominal phase is a placement condition in the integration notes.
+     - passes at the nominal phase
+   * - 31
+     - The leakage recovery of the compact level would have started from the released database. A frozen table copied from the
+       released level names ``build/niltava_me``, whose outline and placement differ.
+     - moderate
+     - The recovery of the compact level gets a separate frozen table, which names the compact closed database (specification,
+       Compact outline).
+     - The frozen check of run compact_recovered, against the compact closed DEF: 20 of 20 items unchanged.
+     - passes
+   * - 32
+     - Moving the SRAM clock buffers onto straps would change the released layout. The compact plan moved them and also kept the
+       released SRAM clock branches, and a change to the clock-tree script common to both outlines would move the released buffers
+       too.
+     - minor
+     - The step was made a setting of the compact outline alone. The compact trial then found every strap pair of a channel under its
+       placement blockage, so the legaliser set the buffers back beside the blockage, and the step was taken out. Both outlines now
+       run the released clock-tree script (specification, Compact outline).
+     - The released DEFs of run release_1_2, which ``cmp`` compares with those of a rebuild of release 1.1 (``runs/release_1_2.rst``).
+     - passes
+   * - 33
+     - The compact die was miscomputed and the core rounding was not stated. A core 149.7 um tall gives a die 154.0 um tall and 37,523
+       um2, and a core rounded up to the next site or row gives a die over the level's goal of 37,530 um2.
+     - minor
+     - 554 rows of 4,439 sites (239.706 x 149.580 um, 65.00%) in a die of 243.810 x 153.900 um, 37,522 um2. The core is rounded down
+       (specification, Compact outline).
+     - The die goal of run compact_closed (37,522 um2), and the utilisation check on its layout (65.04% at the floorplan).
+     - passes
+   * - 34
+     - The IR load of the compact plan was stated ambiguously. It gave 20 mW as the macros' share of the 70.9 mW at the workload,
+       where 42.2 mW is charged to them, so an IR load set from that sentence would take 50.9 mW of cells instead of about 28.7 mW, 77%
+       too much.
+     - minor
+     - Both figures are stated. The SRAMs are charged 42.2 mW at the workload, 22.2 mW by their typical models and 20 mW of estimates
+       that sign-off adds on top, and the cells about 28.7 mW (specification, Compact outline).
+     - The load of the ir check, named in the run record "Compact closure" (70.8 mW at the workload, 42.2 mW of it on the SRAMs).
      - passes
