@@ -14,6 +14,9 @@ with the release bars, both ended SIGNOFF PASS, and so did both sign-offs of run
 checkout of commit 168e4ac that built both databases from the RTL in 124 minutes. The other figures come from the build of commit 08ba64f, and each names the
 make target that produced it.
 
+Release 1.2 keeps this database and adds the compact outline of the section Compact outline below. Its release run, one
+``make signoff`` of all four databases from a clean checkout, is recorded in ``runs/release_1_2.rst``.
+
 Outline and pins
 ================
 
@@ -259,6 +262,100 @@ The leakage at SS comes from the flow's own power report with default activity, 
 seven SRAMs, which their typical models give at every corner. The recovery swapped 16,788 of 44,287 free logic cells toward RVT and
 left the clock tree, clock gates, port registers and port buffers as they were, so the leakage of the cells alone at SS fell from 1.50
 to 1.05 mW. The census counts the same 123,762 cells before and after.
+
+Compact outline
+===============
+
+The compact unit (level ``niltava_me_compact``) is the same block on a smaller die, for a chip that wants the area back. It has the same
+netlist, ports, clocks, constraints, modes and scan chains, and its own layout, views and sign-off. Its recovered database is handed
+over under the same cell name, ``niltava_me``, with the views named ``niltava_me_compact*`` (``build/niltava_me_compact_views/``, and
+under ``views/`` the LEF and the SS and FF Liberty models). A chip uses either outline, never both, because both views define the cell
+``niltava_me``. Figures in this section come from runs compact_closed and compact_recovered (run record "Compact closure") and the
+views committed under ``views/``, as each row names.
+
+The die is 243.810 x 153.900 um (37,522 um2, 18% less than the released 45,908 um2), and the core is 239.706 x 149.580 um with its
+origin at (2.052, 2.160) um. Pins keep the released edges, layers and order. The spans below are read from the compact abstract.
+
+=====  =====  ==============================================================================  ====  ==============
+Edge   Layer  Signals                                                                         Pins  Span (um)
+=====  =====  ==============================================================================  ====  ==============
+West   M4     ``cmd_valid``, ``cmd_ready``, ``cmd_data``                                      130   105.8 to 150.3
+West   M4     ``src_valid``, ``src_ready``, ``src_data``                                      66    97.9 to 105.7
+West   M4     ``rst_n``                                                                       1     6.3
+West   M4     ``clk``                                                                         1     11.4
+West   M4     ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_ack``  9     3.1 to 3.9
+North  M5     ``refill_valid``, ``refill_ready``, ``refill_data``                             130   67.5 to 150.3
+East   M4     ``res_valid``, ``res_ready``, ``res_data``                                      130   70.8 to 118.9
+South  M5     ``reg_wdata``, ``reg_rdata``                                                    64    3.1 to 60.9
+South  M5     ``scan_en``, ``scan_in``, ``scan_out``                                          33    61.0 to 121.8
+=====  =====  ==============================================================================  ====  ==============
+
+Each net has 22 (VDD) or 23 (VSS) M7 straps, at the released pitch and offsets, from y = 2.151 to 151.749 um.
+
+**Placement condition.** The unit must be placed so that the encoder's M8 straps of each net cross it at y = 20, 60, 100 and 140 um
+of the unit (the nominal phase). The core is 3.74 pitches of 40 um tall, so a placement with the first M8 strap above y = 31.7 um
+leaves only three straps on the unit, and the static drop then passes the 2% limit (run record "Compact closure").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Figure
+     - Value
+     - Source
+   * - Static IR drop at the nominal phase, VDD
+     - 1.15% (8.06 mV), margin 0.85 points
+     - compact_recovered (compact_closed the same)
+   * - Static IR drop at the nominal phase, VSS
+     - 1.19% (8.35 mV), margin 0.81 points
+     - compact_recovered (compact_closed the same)
+   * - Static IR drop with M8 straps at y = 37, 77, 117 um
+     - 2.17% on VDD, 2.16% on VSS (fails 2%)
+     - compact_ir_37 (``make ir_phase``)
+   * - Static IR drop with M8 straps at y = 32, 72, 112 um
+     - 2.28% on VDD, 2.29% on VSS (fails 2%)
+     - compact_ir_32 (``make ir_phase``)
+   * - ``clk`` insertion at SS, TT, FF
+     - 289, 227, 196 ps
+     - clock-tree script after compact_recovered
+   * - ``clk`` skew at SS, TT, FF
+     - 49, 41, 40 ps
+     - clock-tree script after compact_recovered
+   * - Setup at SS, hold at FF, recovered database
+     - +2.3 ps, +10.0 ps (closed +20.4 ps, +10.1 ps)
+     - compact_recovered, compact_closed
+   * - Power at the workload, recovered database
+     - 70.6 mW (closed 70.8 mW)
+     - compact_recovered, compact_closed
+   * - Leakage at TT, recovered database (goal at most 1.108 mW)
+     - 1.058 mW (closed 1.129 mW)
+     - compact_recovered, compact_closed
+   * - Vt census, recovered database (SLVT at most 35%, RVT at least 30%)
+     - RVT 74.2%, LVT 20.0%, SLVT 5.9% of 124,304 cells (closed 62.5%, 25.3%, 12.2%)
+     - vt_census after compact_recovered and compact_closed
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 59.0 ps at ``u_cmd.u_cmd_skid.out_data[82]``
+     - compact_recovered
+
+At the nominal phase the hot spot is the supply pins of window bank 2 at (125.3, 130.9) um. At a three-strap phase it moves to the
+source buffer on the west edge at (10.4, 91.0) um. The SRAM clock buffers stand where the released flow puts them, beside the channel
+blockages, and are not the hot spot on this outline.
+
+The port timing of the compact views, from ``make port_timing OUTLINE=compact`` on the views committed under ``views/``, with the same top and
+budgets as above:
+
+================  ==============  ===========  ======  ====================  ===================
+Interface         Ports           Clock        Budget  Setup slack SS (ps)   Hold slack FF (ps)
+================  ==============  ===========  ======  ====================  ===================
+Window refill     ``refill_*``    ``clk``      480 ps  51.4                  38.1
+Commands          ``cmd_*``       ``clk``      355 ps  151.5                 44.5
+Source samples    ``src_*``       ``clk``      355 ps  43.1                  42.8
+Results           ``res_*``       ``clk``      400 ps  48.7                  41.5
+Register port     ``reg_*``       ``reg_clk``  2.0 ns  1,612.0               16.5
+================  ==============  ===========  ======  ====================  ===================
+
+The mean clock arrival at the registers, which the budgets count from, is 245.7 ps for ``clk`` and 72.8 ps for ``reg_clk`` at SS, and
+162.5 ps and 44.3 ps at FF.
 
 Estimates and open items
 ========================
