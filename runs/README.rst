@@ -5,6 +5,12 @@ One row a run of the flow that decided something. Slacks are at SS in ns of the 
 clocks ideal until a clock tree exists. "Cells" and "Area" (standard cells without the seven macros, 4,574.6 um2)
 are those of the synthesised netlist for the placement runs and of the final layout for the routed runs. Each run names the commit it was made from and its record.
 
+Runs compact_trial to compact_recovered were made at commits of an earlier history of this repository that was not kept, so
+their rows name no commit. Their flow, sign-off configurations and views are those committed in d52ca88 and the commits after it,
+except for compact_trial and compact_first_signoff, whose clock-tree stage also moved the SRAM clock buffers (``runs/compact.rst``,
+section on the clock tree); that step was taken out before compact_closed. Run release_1_2 rebuilt all four databases at the
+release commit and compared each sign-off figure with the rows that compact_closed and compact_recovered recorded.
+
 .. list-table::
    :header-rows: 1
 
@@ -173,3 +179,69 @@ are those of the synthesised netlist for the placement runs and of the final lay
      - 123,762
      - 20,146
      - `release_1_1 <release_1_1.rst>`__
+   * - compact_trial
+     - earlier history, with the SRAM clock-buffer step
+     - global route, then detailed route, of ``make route OUTLINE=compact``
+     - +19.6 at global route, +20.2 routed (flow, SS)
+     - 0
+     - +8.0 at global route, +0.6 routed (flow, FF)
+     - 0 (117% at the tightest area)
+     - 0
+     - 124,031
+     - 20,138
+     - `compact <compact.rst>`__
+   * - compact_first_signoff
+     - earlier history (layout of compact_trial)
+     - GDS, whole sign-off, SIGNOFF FAIL on record alone (no recorded row yet)
+     - +29.1 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 in the drawn windows
+     - 124,031
+     - 20,138
+     - `compact <compact.rst>`__
+   * - compact_closed
+     - earlier history (the flow of d52ca88)
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS
+     - +20.4 (sign-off, SS)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0 (117% at the tightest area)
+     - 0 in the drawn windows
+     - 124,304
+     - 20,127
+     - `compact <compact.rst>`__
+   * - compact_ir_32, compact_ir_37
+     - earlier history (layout of compact_closed)
+     - power and ir checks alone, M8 straps at y = 32 and 37 um; both FAIL the 2% limit (2.28% and 2.17% on VDD)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - 124,304
+     - 20,127
+     - `compact <compact.rst>`__
+   * - compact_drc_seed2, compact_drc_seed3
+     - earlier history (layout of compact_closed)
+     - drc check alone, ``--seed 2`` and ``--seed 3``
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 in 80 of 400 windows each
+     - 124,304
+     - 20,127
+     - `compact <compact.rst>`__
+   * - compact_recovered
+     - earlier history (the recovery of d52ca88, goal of 1.108 mW)
+     - leakage recovery and views, whole sign-off with ``--record``, SIGNOFF PASS
+     - +2.3 (sign-off, SS)
+     - 0
+     - +10.0 (sign-off, FF)
+     - not changed
+     - 0 in the drawn windows
+     - 124,304
+     - 20,127
+     - `compact <compact.rst>`__
