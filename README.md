@@ -5,47 +5,60 @@ takes one 16x16 luma CU at a time, searches it against a resident 128x64-sample 
 returns the best translational MV and the best 4-parameter affine control-point MVs with their costs. For
 CUs in the clean area it clamps every reference sample to the clean extent of its 4-row band, as a decoder
 does at a subpicture boundary. The encoder carries 16 units, one per 1080p60 session. The block is built
-flat on ASAP7 for 1.125 GHz at the slow corner, with 12 integer SAD columns and seven SRAM macros.
+flat on ASAP7 for 1.125 GHz at the slow corner, with 12 integer SAD columns and seven SRAM macros, and it
+is laid out on two outlines from the same netlist: the released one at 53% utilisation (level
+`niltava_me`) and a compact one at 65% (level `niltava_me_compact`), whose die is 18% smaller.
 
 ![niltava_me, routed](doc/images/layout.png)
 
-**Release 1.1** is commit 168e4ac. It is the leakage-recovered database, which is the one handed to chip
-integration, and it is **signed off**: in run release_1_1, one `make signoff RECOVERED_SIGNOFF_ARGS=--release`
-from a clean checkout of that commit built both databases from the RTL, and ended SIGNOFF PASS for the closed
-database (29 checks passed) and for the recovered one with the release bars (31 checks passed), and every
-project check passed on both layouts. The whole run took 2 hours 4 minutes on this machine's 15 cores. Both DEFs
-are byte for byte those of release 1.0 (commit 1766aba). Release 1.1 adds tests, a proof, the IR-drop
-diagnosis and fixes to the build scripts.
+![niltava_me_compact, routed, at half the scale](doc/images/layout_compact.png)
+
+**Release 1.1** is commit 168e4ac, the released outline. Its leakage-recovered database is **signed off**:
+in run release_1_1, one `make signoff RECOVERED_SIGNOFF_ARGS=--release` from a clean checkout built both
+databases from the RTL and ended SIGNOFF PASS for the closed database (29 checks passed) and for the
+recovered one with the release bars (31 checks passed), and every project check passed on both layouts.
+A rebuild of both databases with the compact outline's changes gives DEFs byte for byte those of
+release 1.1.
+
+**Release 1.2** adds the compact outline. Its databases passed sign-off in the runs of `runs/compact.rst`
+(SIGNOFF PASS for the compact closed database, 29 checks passed, and for the compact recovered one, 31),
+and the release run, one `make signoff` of all four databases from a clean checkout, is recorded after
+the release commit in `runs/release_1_2.rst`. The compact unit must be placed at the nominal M8 phase (integration notes,
+Compact outline).
 
 ## Targets and results
 
-Figures are those of the recovered database in run release_1_1 (commit 168e4ac, RTL of 941a5f6) and the
-project's checks after it, unless another run is named. `runs/release_1_1.rst` and `runs/closure.rst` hold
-the report lines. Paths through the SRAMs rest on their typical-only views and are estimates.
+Figures are those of the recovered database of each outline, from run release_1_1 (commit 168e4ac) for the
+released outline and run compact_recovered for the compact one (made at a commit of an earlier history that
+was not kept, with the flow, configurations and views committed from d52ca88 on; `runs/README.rst`), and the
+project's checks after them, unless another run is named. `runs/release_1_1.rst`, `runs/closure.rst` and
+`runs/compact.rst` hold the report lines. Paths through the SRAMs rest on their typical-only views and are
+estimates.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Released (`niltava_me_recovered`) | Compact (`niltava_me_compact_recovered`) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV) | 889 ps | worst slack +2.4 ps, no failing endpoint, in func and shift (closed layout +25.1 ps) | release_1_1 |
-| Hold at FF (and every corner) | 0 ps | worst slack +10.0 ps at FF, +15.7 ps at TT, +27.0 ps at SS | release_1_1 |
-| Register clock, scan shift | 4.0 ns async, 10 ns | met in func and shift at SS, TT and FF | release_1_1 |
-| Uncertainty setup, hold | 27 ps, 8 ps | in the SDC of both modes; sdc check passes | release_1_1 |
-| Port budgets (refill, cmd/src, res, reg) | 480, 355, 400, 2000 ps | sdc and clocks checks pass, port registers within 22.5 ps of the mean at SS; the views' models leave +63.4 ps of setup at SS and +19.0 ps of hold at FF on the tightest interface | release_1_1, make port_timing on the views of 08ba64f |
-| Clock insertion, skew (clk) | 350 ps, 80 ps | insertion 302, 237, 203 ps and skew 40, 30, 26 ps at SS, TT, FF over every register and SRAM clock pin; SRAMs 15.2 ps before to 13.3 ps after the register mean at SS; reg_clk 73 ps and 3 ps at SS | clock_tree script after release_1_1 |
-| Clock-pin slew at TT | 60 ps | 37.4 ps | release_1_1 |
-| Vt mix | SLVT at most 35%, RVT at least 30% | RVT 74.9%, LVT 19.3%, SLVT 5.8% of 123,762 cells (closed layout 62.4%, 24.6%, 13.0%) | vt_census script after release_1_1 |
-| Leakage at TT | at most 1.123 mW (goal set from the closed database) | 1.061 mW, against 1.148 mW closed; the seven SRAM models give 0.902 mW of it | release_1_1 |
-| Leakage at SS, 100 C (flow's own report) | none | 1.953 mW, against 2.406 mW closed | recovery of 08dcee2 |
-| Static IR drop | 2% per rail | 1.61% on VDD, 1.73% on VSS, fed at 100 points a net on the M7 straps | release_1_1 |
-| Power at the workload (TT) | none | 70.9 mW, of which 42.2 mW is charged to the seven SRAMs | release_1_1 |
-| DRC | no marker | 0 judged markers in 98 of the 486 windows; 0 in two more draws of the closed layout (seeds 2 and 3) | release_1_1, drc_seed2, drc_seed3 |
-| Frozen since the closed layout | no change | ports, logic, placement, pins, outline, clock tree and every wire on M1 to M7 unchanged | release_1_1 |
-| Size | about 50,000 cells | 109,769 synthesised cells at C = 12 (114,262 at C = 16) | release_1_1, trial_c16 |
-| Outline and utilisation | 1.6:1, 53%, die at most 45,910 um2 | die 269.46 x 170.37 um (45,908 um2), core 265.4 x 166.1 um, 52.9% at the floorplan | release_1_1 |
-| CU cycles from start | 8192/C + 1500 = 2182 | 1993 | bench workload |
-| Mean result spacing | 2298 cycles | 1678 | bench workload |
-| Full scan | 16 chains | 15 clk chains of 1,596 or 1,597 flops, 1 reg_clk chain of 68; shift simulation passes through all 16 chains | scan_shift script after release_1_1 |
-| CI time | 20 minutes | 8.0 minutes (477 s) for `.ci/run` in a clean clone of ede0e25, with the release run on the machine | release_1_1 record |
-| Whole `make signoff` | none | 2 hours 4 minutes from a clean checkout, both databases from the RTL, both sign-offs and the project's checks | release_1_1 |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV) | 889 ps | worst slack +2.4 ps in func and shift (closed layout +25.1 ps), release_1_1 | +2.3 ps (closed layout +20.4 ps), compact_recovered |
+| Hold at FF (and every corner) | 0 ps | +10.0 ps at FF, +15.7 ps at TT, +27.0 ps at SS, release_1_1 | +10.0 ps at FF, +16.6 ps at TT, +27.6 ps at SS, compact_recovered |
+| Register clock, scan shift | 4.0 ns async, 10 ns | met in func and shift at SS, TT and FF, release_1_1 | the same, compact_recovered |
+| Uncertainty setup, hold | 27 ps, 8 ps | in the SDC of both modes; sdc check passes, release_1_1 | the same SDC; sdc check passes, compact_recovered |
+| Port budgets (refill, cmd/src, res, reg) | 480, 355, 400, 2000 ps | sdc and clocks checks pass; the views leave +63.4 ps of setup at SS and +19.0 ps of hold at FF on the tightest interface (make port_timing, views of 08ba64f) | sdc and clocks checks pass, port registers within 31.9 ps of the mean (limit 44.5); the views leave +43.1 ps and +16.5 ps (make port_timing, views of 3c11a18) |
+| Clock insertion, skew (clk) | 350 ps, 80 ps | 302, 237, 203 ps and 40, 30, 26 ps at SS, TT, FF (clock-tree script after release_1_1) | 289, 227, 196 ps and 49, 41, 40 ps (clock-tree script after compact_recovered) |
+| Clock-pin slew at TT | 60 ps | 37.4 ps, release_1_1 | 59.0 ps at one command skid register, compact_recovered |
+| Vt mix | SLVT at most 35%, RVT at least 30% | RVT 74.9%, LVT 19.3%, SLVT 5.8% of 123,762 cells (vt_census after release_1_1) | RVT 74.2%, LVT 20.0%, SLVT 5.9% of 124,304 cells (closed layout 62.5%, 25.3%, 12.2%), vt_census after compact_recovered |
+| Leakage at TT | at most the goal set from the closed database | 1.061 mW, goal 1.123 mW (closed 1.148 mW), release_1_1 | 1.058 mW, goal 1.108 mW (closed 1.129 mW), compact_recovered |
+| Static IR drop, nominal M8 phase | 2% per rail | 1.61% on VDD, 1.73% on VSS, 100 feed points a net, release_1_1 | 1.15% on VDD, 1.19% on VSS, 88 and 92 feed points, compact_recovered |
+| Static IR drop, three-strap M8 phase | none; a placement condition | does not arise (four straps at every phase) | 2.17% to 2.29%, over 2% (compact_ir_37, compact_ir_32) |
+| Power at the workload (TT) | none | 70.9 mW, 42.2 mW of it on the seven SRAMs, release_1_1 | 70.6 mW, compact_recovered |
+| DRC | no marker | 0 judged markers in 98 of 486 windows; 0 in two more draws (drc_seed2, drc_seed3) | 0 in 80 of 400 windows; 0 in two more draws of the closed layout (compact_drc_seed2, compact_drc_seed3) |
+| Frozen since the closed layout | no change | ports, logic, placement, pins, outline, clock tree and every wire on M1 to M7 unchanged, release_1_1 | the same, against the compact closed DEF, compact_recovered |
+| Outline and utilisation | released: 1.6:1, 53%, die at most 45,910 um2; compact: 1.6:1, at least 65%, die at most 37,530 um2 | die 269.46 x 170.37 um (45,908 um2), 52.9% at the floorplan, release_1_1 | die 243.81 x 153.90 um (37,522 um2), 65.04% at the floorplan, aspect 1.603, compact_recovered |
+| Size | about 50,000 cells | 109,769 synthesised cells at C = 12 (114,262 at C = 16), release_1_1 | the same netlist |
+| CU cycles from start | 8192/C + 1500 = 2182 | 1993 (bench workload) | the same RTL |
+| Mean result spacing | 2298 cycles | 1678 (bench workload) | the same RTL |
+| Full scan | 16 chains | 15 clk chains of 1,596 or 1,597 flops and 1 reg_clk chain of 68; shift simulation passes through all 16 | the same chains, stitched on the compact placement; shift simulation passes |
+| Mutants | 85% and 70% | 28 of 30 and 20 of 20, release_1_1 | 28 of 30 and 20 of 20, compact_recovered |
+| CI time | 20 minutes | 15.5 minutes (927 s) for `.ci/run` in a clean clone with both outlines (earlier history, the CI of d52ca88), with two sign-offs on the machine | |
+| Whole `make signoff` | none | 2 hours 4 minutes for the released outline alone, release_1_1; both outlines in `runs/release_1_2.rst` | the same run |
 
 The cell count is about twice the plan at every C from 12 to 17, because the interpolator and the affine
 unit are about four times their estimates; `runs/trial_synthesis.rst` has the figures. C = 12 is the
@@ -61,8 +74,11 @@ flow from synthesis to GDS with 16 stitched scan chains and a repair stage on th
 whole sign-off of the closed layout (run closure), the leakage recovery on the routed database
 (`runs/recovery.rst`), the hand-off views under `views/` with their read-back, the integration notes, and
 the release sign-off of the recovered database (run release_1_0), and one whole `make signoff` from a clean
-checkout with both verdicts and every project check passing (run release_1_1). `runs/signoff.csv` holds the
-record of both databases.
+checkout with both verdicts and every project check passing (run release_1_1). For the compact outline: its
+plan in the specification and review table, a trial that routed clean at 65% on the first attempt, the
+closed and recovered databases with SIGNOFF PASS (runs compact_closed and compact_recovered), their
+project checks, two more DRC draws, its views under `views/` and its section in the integration notes
+(`runs/compact.rst`). `runs/signoff.csv` holds the record of all four databases.
 
 **RTL freeze.** The RTL of commit 941a5f6 is frozen. From here an RTL change needs a reason from a report,
 a review or a failing test, named in its commit message.
@@ -71,10 +87,13 @@ Open: nothing is listed in `signoff/pending`. Two mutants survive the sign-off m
 with 28 of 30 and 20 of 20. Survivor 3 (the interpolator's clock gate held open) changes no port, and the
 sign-off bench may not bind into the design, so our own clock-gate check (`make clock_gates`) catches it
 instead. Survivor 15 (a bit of the refill skid's second entry) cannot be caught by any test, because that entry
-never fills after reset, which `make formal` proves. The static IR drop rose to 1.61% and 1.73% with the SRAM
-clock buffers of the closing layout, within the 2% limit; a placement that would take it back to about 1.3% is
-proposed in `runs/ir_drop.rst` and was not made. The rtl check rests 3,491 of 73,393 compare points on random
-cycles. `runs/release_1_1.rst` lists what else was noticed.
+never fills after reset, which `make formal` proves. On the released outline the static IR drop is 1.61% and
+1.73% with the SRAM clock buffers at the channel tops; placing them on a strap pair was tried on the compact
+outline and found impossible beside the channel blockages (`runs/compact.rst`). The compact outline meets the
+2% limit only at the nominal M8 phase (1.15% and 1.19%); with three M8 straps across it the drop is 2.17% to
+2.29%, so the integration notes make the nominal phase a placement condition. Its clock-pin slew is 59.0 ps
+against the limit of 60 ps at one register. The rtl check rests 3,491 of 73,393 compare points on random
+cycles. `runs/release_1_1.rst` and `runs/compact.rst` list what else was noticed.
 
 ## Documents
 
@@ -83,9 +102,11 @@ cycles. `runs/release_1_1.rst` lists what else was noticed.
 - `doc/design_review.rst`: the review's findings and the test or run that covers each
 - `doc/integration.rst`: notes for the chip's integration engineer: views, pins, clocks, port timing, scan and power
 - `runs/README.rst`: the table of flow runs and their records; `runs/closure.rst`, `runs/recovery.rst`,
-  `runs/release_1_0.rst` and `runs/release_1_1.rst` have the closing, recovery and release records, and
-  `runs/ir_drop.rst` the diagnosis of the static IR drop
-- `views/`: the abstract and the SS and FF timing models of the recovered database, as `make handoff` builds them
+  `runs/release_1_0.rst` and `runs/release_1_1.rst` have the closing, recovery and release records,
+  `runs/ir_drop.rst` the diagnosis of the static IR drop, `runs/compact.rst` the compact outline's closure,
+  and `runs/release_1_2.rst` the release run of all four databases
+- `views/`: the abstract and the SS and FF timing models of each recovered database (`niltava_me*` and
+  `niltava_me_compact*`), as `make handoff` builds them
 - `tools/README.rst`: the tools behind each step, with their versions
 - `tb/README.rst` and `tests/cases/README.rst`: the testbench runs, the clock-gate check and the generated cases
 - `tests/formal/README.rst`: the formal proof of the refill skid buffer
@@ -97,19 +118,25 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's unit tests, the sign-off command's function checks (design, testbench,
-coverage, mutants), synthesis through placement with the floorplan and scan-chain check and an
-equivalence proof of the placed netlist, and the early sign-off of the placed design. `make` builds the
-closed layout to GDS (`make final`), its leakage recovery on the routed database (`make recover`, into
-`build/niltava_me_recovered/`) and the hand-off views with their read-back (`make handoff`). `make signoff`
-does the same, runs the whole sign-off of both databases and then the project's own checks on both
-layouts (`make checks` and `make checks_recovered`: scan shift through every chain, a four-state run with
-no unknown control output after reset, the clock-gate rules on the RTL and the netlist, clock insertion and
-skew at SS, TT and FF from the sign-off SPEFs of that layout, the Vt census and utilisation), and the formal
-proof of the refill skid (`make formal`). After it, `make -q final recover handoff` finds nothing out of
-date. `make checks_test`, `make formal_test`, `make handoff_test` and `make port_timing_test` show each own check
-and read-back failing on a bad input. `make port_timing` times the views' interfaces against their budgets, `make paths_report` lists
-the worst paths and the hold buffers, and `make leakage_target` derives the recovered database's leakage
-goal.
+coverage, mutants), and on each outline synthesis through placement with the floorplan and scan-chain
+check, an equivalence proof of the placed netlist and the early sign-off of the placed design.
+
+`OUTLINE=released` (the default) or `OUTLINE=compact` selects the level that a target builds or checks:
+`build/niltava_me/` or `build/niltava_me_compact/`, with `_recovered` and `_views` beside each. Both lay out
+the one synthesised netlist in `build/niltava_me/`. `make` builds the closed layout to GDS (`make final`),
+its leakage recovery on the routed database (`make recover`) and the hand-off views with their read-back
+(`make handoff`). `make signoff` does that for both outlines side by side, runs the whole sign-off of all
+four databases (the two outlines side by side) and then the project's own checks on all four layouts
+(`make checks` and `make checks_recovered`: scan shift through every chain, a four-state run with no unknown
+control output after reset, the clock-gate rules on the RTL and the netlist, clock insertion and skew at SS,
+TT and FF from the sign-off SPEFs of that layout, the Vt census and utilisation), and the formal proof of the
+refill skid (`make formal`). `SIGNOFF_OUTLINES=compact` (or `released`) limits it to one outline. After it,
+`make -q final recover handoff` finds nothing out of date on either outline. `make checks_test`,
+`make formal_test`, `make handoff_test` and `make port_timing_test` show each own check and read-back failing
+on a bad input. `make port_timing` times the views' interfaces against their budgets, `make paths_report`
+lists the worst paths and the hold buffers, `make leakage_target` derives the recovered database's leakage
+goal, `make congestion_map` draws the global-route congestion of the clock-tree database, and
+`make ir_phase IR_FIRST_Y=N` runs the power and IR checks with the encoder's M8 straps at another phase.
 
 The project needs the machine's `signoff` command, which is the sign-off of record; only its SIGNOFF PASS
 signs the block off. The synthesis, layout, simulation and equivalence tools are named in `tools/`. The
