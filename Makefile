@@ -223,13 +223,18 @@ model:
 	python3 -m unittest discover -s model
 
 # Continuous integration: model, function checks with mutants and coverage, and on each outline the flow through
-# placement, equivalence and the constraints of the placed design. The function checks and the layout run side by
-# side on their own cores, and equivalence and the early sign-off of each placed design side by side after placement.
+# placement, equivalence and the constraints of the placed design. The function checks and the two outlines run side
+# by side on their own cores: each outline places on four, then runs equivalence and its early sign-off on two each.
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 CI_FUNCTION_CPUS ?= 8-14
-CI_EARLY_CPUS ?= 4-7
+CI_PLACE_CPUS_released := 0-3
+CI_PLACE_CPUS_compact := 4-7
+CI_EQUIV_CPUS_released := 0-1
+CI_EQUIV_CPUS_compact := 4-5
+CI_EARLY_CPUS_released := 2-3
+CI_EARLY_CPUS_compact := 6-7
 
-.PHONY: ci_function ci_layout ci_outline ci_early
+.PHONY: ci_function ci_layout ci_outline ci_early $(addprefix ci_outline_,released compact)
 ci: model
 	$(MAKE) -j 2 ci_function ci_layout
 
@@ -239,12 +244,14 @@ ci_function:
 
 ci_layout:
 	$(MAKE) synth
-	$(MAKE) OUTLINE=released ci_outline
-	$(MAKE) OUTLINE=compact ci_outline
+	$(MAKE) -k -j 2 ci_outline_released ci_outline_compact
+
+$(addprefix ci_outline_,released compact): ci_outline_%:
+	$(MAKE) OUTLINE=$* ci_outline CPUS=$(CI_PLACE_CPUS_$*) CI_EQUIV_CPUS=$(CI_EQUIV_CPUS_$*) CI_EARLY_CPUS=$(CI_EARLY_CPUS_$*)
 
 ci_outline:
-	$(MAKE) place check_floorplan
-	$(MAKE) -j 2 equiv ci_early CPUS=0-3 THREADS=4
+	$(MAKE) place check_floorplan THREADS=4
+	$(MAKE) -j 2 equiv ci_early CPUS=$(CI_EQUIV_CPUS) THREADS=2
 
 ci_early: $(BUILD)/3_place.odb
 	taskset -c $(CI_EARLY_CPUS) signoff run $(SIGNOFF_CONFIG) -j 2 --early $(BUILD)/3_place.def --out build/signoff/$(LEVEL)_early
