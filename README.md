@@ -57,7 +57,7 @@ estimates.
 | Mean result spacing | 2298 cycles | 1678 (bench workload) | the same RTL |
 | Full scan | 16 chains | 15 clk chains of 1,596 or 1,597 flops and 1 reg_clk chain of 68; shift simulation passes through all 16 | the same chains, stitched on the compact placement; shift simulation passes |
 | Mutants | 85% and 70% | 28 of 30 and 20 of 20, release_1_1 | 28 of 30 and 20 of 20, compact_recovered |
-| CI time | 20 minutes | 15.5 minutes (927 s) for `.ci/run` in a clean clone with both outlines (earlier history, the CI of d52ca88), with two sign-offs on the machine | |
+| CI time | 20 minutes | 8.5 minutes (508 s) for `.ci/run` in a clean clone of facddb1 on an idle machine, the two outlines side by side (`runs/release_1_2.rst`, section CI) | the same run |
 | Whole `make signoff` | none | 2 hours 4 minutes for the released outline alone, release_1_1; both outlines in `runs/release_1_2.rst` | the same run |
 
 The cell count is about twice the plan at every C from 12 to 17, because the interpolator and the affine
@@ -118,8 +118,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's unit tests, the sign-off command's function checks (design, testbench,
-coverage, mutants), and on each outline synthesis through placement with the floorplan and scan-chain
-check, an equivalence proof of the placed netlist and the early sign-off of the placed design.
+coverage, mutants), and after one synthesis, on both outlines side by side, placement with the floorplan and
+scan-chain check, an equivalence proof of the placed netlist and the early sign-off of the placed design.
 
 `OUTLINE=released` (the default) or `OUTLINE=compact` selects the level that a target builds or checks:
 `build/niltava_me/` or `build/niltava_me_compact/`, with `_recovered` and `_views` beside each. Both lay out
