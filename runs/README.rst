@@ -245,3 +245,25 @@ release commit and compared each sign-off figure with the rows that compact_clos
      - 124,304
      - 20,127
      - `compact <compact.rst>`__
+   * - release_1_1_rebuild
+     - 168e4ac (release 1.1, both databases)
+     - GDS of the closed and recovered layouts, ``make recover`` from a clean checkout
+     - not judged
+     - not judged
+     - not judged
+     - not changed
+     - not judged
+     - 123,762
+     - 20,146
+     - `release_1_2 <release_1_2.rst>`__
+   * - release_1_2
+     - facddb1 (all four databases)
+     - GDS, whole ``make signoff`` from a clean checkout, SIGNOFF PASS for all four
+     - +25.1 and +2.4 released, +20.4 and +2.3 compact (sign-off, SS)
+     - 0
+     - +10.2 and +10.0 released, +10.1 and +10.0 compact (sign-off, FF)
+     - not changed
+     - 0 in the drawn windows
+     - 123,762 and 124,304
+     - 20,146 and 20,127
+     - `release_1_2 <release_1_2.rst>`__
