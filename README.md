@@ -20,10 +20,12 @@ recovered one with the release bars (31 checks passed), and every project check 
 A rebuild of both databases with the compact outline's changes gives DEFs byte for byte those of
 release 1.1.
 
-**Release 1.2** adds the compact outline. Its databases passed sign-off in the runs of `runs/compact.rst`
-(SIGNOFF PASS for the compact closed database, 29 checks passed, and for the compact recovered one, 31),
-and the release run, one `make signoff` of all four databases from a clean checkout, is recorded after
-the release commit in `runs/release_1_2.rst`. The compact unit must be placed at the nominal M8 phase (integration notes,
+**Release 1.2** is commit facddb1. It adds the compact outline, and all four databases are **signed off**: in
+run release_1_2, one `make signoff RECOVERED_SIGNOFF_ARGS=--release` from a clean checkout built both outlines
+from the RTL and ended SIGNOFF PASS for `niltava_me` and `niltava_me_compact` (29 checks passed each) and for
+`niltava_me_recovered` and `niltava_me_compact_recovered` with the release bars (31 each), every project check
+passed on all four layouts, and the released DEFs were byte for byte those of a rebuild of release 1.1
+(`runs/release_1_2.rst`). The compact unit must be placed at the nominal M8 phase (integration notes,
 Compact outline).
 
 ## Targets and results
@@ -31,7 +33,9 @@ Compact outline).
 Figures are those of the recovered database of each outline, from run release_1_1 (commit 168e4ac) for the
 released outline and run compact_recovered for the compact one (made at a commit of an earlier history that
 was not kept, with the flow, configurations and views committed from d52ca88 on; `runs/README.rst`), and the
-project's checks after them, unless another run is named. `runs/release_1_1.rst`, `runs/closure.rst` and
+project's checks after them, unless another run is named. Run release_1_2 (commit facddb1) rebuilt all four
+databases and gave the same figures: its record check passed against the rows that these runs wrote, and its
+project checks printed the same lines. `runs/release_1_1.rst`, `runs/release_1_2.rst`, `runs/closure.rst` and
 `runs/compact.rst` hold the report lines. Paths through the SRAMs rest on their typical-only views and are
 estimates.
 
@@ -58,7 +62,7 @@ estimates.
 | Full scan | 16 chains | 15 clk chains of 1,596 or 1,597 flops and 1 reg_clk chain of 68; shift simulation passes through all 16 | the same chains, stitched on the compact placement; shift simulation passes |
 | Mutants | 85% and 70% | 28 of 30 and 20 of 20, release_1_1 | 28 of 30 and 20 of 20, compact_recovered |
 | CI time | 20 minutes | 8.5 minutes (508 s) for `.ci/run` in a clean clone of facddb1 on an idle machine, the two outlines side by side (`runs/release_1_2.rst`, section CI) | the same run |
-| Whole `make signoff` | none | 2 hours 4 minutes for the released outline alone, release_1_1; both outlines in `runs/release_1_2.rst` | the same run |
+| Whole `make signoff` | none | 2 hours 11 minutes for all four databases, the outlines side by side, release_1_2 (2 hours 4 minutes for the released outline alone, release_1_1) | the same run, release_1_2 |
 
 The cell count is about twice the plan at every C from 12 to 17, because the interpolator and the affine
 unit are about four times their estimates; `runs/trial_synthesis.rst` has the figures. C = 12 is the
@@ -78,7 +82,9 @@ checkout with both verdicts and every project check passing (run release_1_1). F
 plan in the specification and review table, a trial that routed clean at 65% on the first attempt, the
 closed and recovered databases with SIGNOFF PASS (runs compact_closed and compact_recovered), their
 project checks, two more DRC draws, its views under `views/` and its section in the integration notes
-(`runs/compact.rst`). `runs/signoff.csv` holds the record of all four databases.
+(`runs/compact.rst`), and one whole `make signoff` of all four databases from a clean checkout with four
+SIGNOFF PASS verdicts and every project check passing (run release_1_2). `runs/signoff.csv` holds the record
+of all four databases.
 
 **RTL freeze.** The RTL of commit 941a5f6 is frozen. From here an RTL change needs a reason from a report,
 a review or a failing test, named in its commit message.
@@ -93,7 +99,7 @@ outline and found impossible beside the channel blockages (`runs/compact.rst`). 
 2% limit only at the nominal M8 phase (1.15% and 1.19%); with three M8 straps across it the drop is 2.17% to
 2.29%, so the integration notes make the nominal phase a placement condition. Its clock-pin slew is 59.0 ps
 against the limit of 60 ps at one register. The rtl check rests 3,491 of 73,393 compare points on random
-cycles. `runs/release_1_1.rst` and `runs/compact.rst` list what else was noticed.
+cycles. `runs/release_1_1.rst`, `runs/compact.rst` and `runs/release_1_2.rst` list what else was noticed.
 
 ## Documents
 
