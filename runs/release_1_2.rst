@@ -205,8 +205,8 @@ outlines side by side.
 Noticed and left alone
 ----------------------
 
-- ``make -q`` changed no file but left a new modification time on the two ``_views/readback/`` folders, as the build's input lists
-  are compared through a file written beside them while make reads the Makefile. No target depends on a folder's date.
+- After ``make -q``, the two ``_views/readback/`` folders had the time of that command as their modification time, while every
+  file in them kept its date. The cause was not looked into; both ``make -q`` exited 0.
 - The compact layout's clock-pin slew stays at 59.0 ps of the 60 ps limit at one command skid register, and its static IR drop
   meets the limit only at the nominal M8 phase (2.17% to 2.29% with three straps across it), as in run compact_recovered.
 - Mutant survivors 3 and 15 remain, as in release 1.1; the rtl check rests 3,491 compare points on random cycles.
