@@ -5,13 +5,26 @@ DESIGN := niltava_me
 # Outline: the released one, or the compact derivative laid out from the same netlist. Each is a level of its own.
 OUTLINE ?= released
 OUTLINE_LEVELS := released:$(DESIGN) compact:$(DESIGN)_compact
-LEVEL := $(patsubst $(OUTLINE):%,%,$(filter $(OUTLINE):%,$(OUTLINE_LEVELS)))
-$(if $(LEVEL),,$(error OUTLINE is released or compact, not $(OUTLINE)))
+# Speed grade: the released one (base), or the fast one, synthesised and closed with clk at 833 ps in func on the
+# released outline. The fast grade is a level of its own too.
+GRADE ?= base
+LEVEL := $(if $(filter fast,$(GRADE)),$(if $(filter released,$(OUTLINE)),$(DESIGN)_fast),$(if $(filter base,$(GRADE)),$(patsubst \
+	$(OUTLINE):%,%,$(filter $(OUTLINE):%,$(OUTLINE_LEVELS)))))
+$(if $(LEVEL),,$(error OUTLINE is released or compact and GRADE is base or fast, the fast grade on the released outline only, \
+	not OUTLINE=$(OUTLINE) GRADE=$(GRADE)))
 BUILD ?= build/$(LEVEL)
-export OUTLINE LEVEL
+export OUTLINE GRADE LEVEL
 
-# Settings by stage, and what the compact outline sets differently
-SETTINGS_FILES := flow/settings.tcl $(if $(filter compact,$(OUTLINE)),flow/settings_compact.tcl)
+# The period of clk in func is a level's own setting. The functional SDC takes it from CORE_PERIOD_PS and stays at
+# 889 ps without it, so the base grade sets nothing.
+CORE_PERIOD_PS_fast := 833
+ifneq ($(CORE_PERIOD_PS_$(GRADE)),)
+export CORE_PERIOD_PS := $(CORE_PERIOD_PS_$(GRADE))
+endif
+
+# Settings by stage, and what the compact outline and the fast grade set differently
+SETTINGS_FILES := flow/settings.tcl $(if $(filter compact,$(OUTLINE)),flow/settings_compact.tcl) \
+	$(if $(filter fast,$(GRADE)),flow/settings_fast.tcl)
 
 # Platform, with all three thresholds and the slow corner for synthesis and placement
 FLOW_HOME ?= /opt/orfs/flow
@@ -38,8 +51,8 @@ export FAST_LIBS := $(BC_NLDM_LIB_FILES)
 export MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
 export CELL_LEFS := $(SC_LEF) $(ADDITIONAL_LEFS)
 export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-# Both outlines start from the one synthesised netlist
-SYNTH_BUILD := build/$(DESIGN)
+# Both outlines of the base grade start from the one synthesised netlist; the fast grade has a synthesis of its own
+SYNTH_BUILD := $(if $(filter fast,$(GRADE)),$(BUILD),build/$(DESIGN))
 export SYNTH_NETLIST := $(SYNTH_BUILD)/1_synth.v
 export SYNTH_REPORTS := $(SYNTH_BUILD)/reports
 export SYNTH_HINTS := $(SYNTH_BUILD)/1_synth_hints
@@ -78,7 +91,9 @@ final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 # make -n too, and a fresh checkout of the same files reruns nothing.
 # $(call inputs,LIST,FILES,NAMES,SETTINGS) writes LIST and expands to its name.
 # Makes that run side by side each write a file of their own and rename it.
-inputs = $(if $(shell mkdir -p $(dir $(1)) && { sha256sum $(2) && printf '%s\n' $(KIT_VIEWS) $(3) \
+# The fast grade's period is one of every stage's inputs.
+LEVEL_SETTINGS := $(if $(CORE_PERIOD_PS),CORE_PERIOD_PS=$(CORE_PERIOD_PS))
+inputs = $(if $(shell mkdir -p $(dir $(1)) && { sha256sum $(2) && printf '%s\n' $(KIT_VIEWS) $(LEVEL_SETTINGS) $(3) \
 	&& { grep -hE '^set ($(or $(4),-))_' $(SETTINGS_FILES) || true; }; } > $(1).$$$$ \
 	&& { cmp -s $(1).$$$$ $(1) && rm $(1).$$$$ || mv $(1).$$$$ $(1); } && echo done),$(1),$(error cannot write $(1)))
 
@@ -160,32 +175,47 @@ equiv: $(BUILD)/3_place.odb
 	$(call run_stage,4_equiv,$(EQUIVALENCE) $(BUILD)/3_place.v)
 	@tail -n 1 $(BUILD)/logs/4_equiv.log
 
-# Sign-off of record, for each outline in SIGNOFF_OUTLINES: the closed layout to GDS, its leakage recovery and
-# hand-off views, the sign-off command on both databases, then the project's own checks on both layouts; and the
-# formal proof of the RTL. The outlines' flows run side by side on cores of their own, and so do their sign-offs.
-# SIGNOFF_ARGS and RECOVERED_SIGNOFF_ARGS pass options such as --record or --release to the sign-off command.
+# Sign-off of record, for each level family in SIGNOFF_LEVELS (released, compact, fast): the closed layout to GDS, its
+# leakage recovery and hand-off views, the sign-off command on both databases, then the project's own checks on both
+# layouts; and the formal proof of the RTL. The families' flows run side by side on cores of their own, and so do
+# their sign-offs. SIGNOFF_ARGS and RECOVERED_SIGNOFF_ARGS pass options such as --record or --release to the sign-off
+# command. make signoff SIGNOFF_LEVELS=fast builds and signs off the fast grade alone.
 RECOVERED_SIGNOFF_CONFIG := signoff/$(LEVEL)_recovered.toml
-SIGNOFF_OUTLINES ?= released compact
-OUTLINE_CPUS_released := 0-6
-OUTLINE_CPUS_compact := 7-13
+SIGNOFF_LEVELS ?= released compact fast
+FAMILIES := released compact fast
+FAMILY_released := OUTLINE=released GRADE=base
+FAMILY_compact := OUTLINE=compact GRADE=base
+FAMILY_fast := OUTLINE=released GRADE=fast
+FAMILY_CPUS_released := 0-4
+FAMILY_CPUS_compact := 5-9
+FAMILY_CPUS_fast := 10-14
 
-.PHONY: signoff signoff_level $(addprefix layout_,released compact) $(addprefix signoff_,released compact)
+# The design description of a level whose period differs from the base grade's, written from design.json
+LEVEL_DESIGN := $(if $(CORE_PERIOD_PS),$(BUILD)/design.json)
+$(BUILD)/design.json: design.json scripts/level_design.py
+	@mkdir -p $(dir $@)
+	python3 scripts/level_design.py $< clk $(CORE_PERIOD_PS) > $@.new
+	@mv $@.new $@
+
+.PHONY: signoff signoff_level design_description $(addprefix layout_,$(FAMILIES)) $(addprefix signoff_,$(FAMILIES))
+design_description: $(LEVEL_DESIGN)
+
 signoff:
 	$(MAKE) synth
 	status=0; \
-	$(MAKE) -k -j 2 $(addprefix layout_,$(SIGNOFF_OUTLINES)) || status=1; \
-	$(MAKE) -k -j 2 $(addprefix signoff_,$(SIGNOFF_OUTLINES)) || status=1; \
+	$(MAKE) -k -j 3 $(addprefix layout_,$(SIGNOFF_LEVELS)) || status=1; \
+	$(MAKE) -k -j 3 $(addprefix signoff_,$(SIGNOFF_LEVELS)) || status=1; \
 	$(MAKE) formal || status=1; \
 	exit $$status
 
 # Static patterns, because make looks for no implicit rule for a phony target
-$(addprefix layout_,released compact): layout_%:
-	$(MAKE) OUTLINE=$* CPUS=$(OUTLINE_CPUS_$*) final recover handoff
+$(addprefix layout_,$(FAMILIES)): layout_%:
+	$(MAKE) $(FAMILY_$*) CPUS=$(FAMILY_CPUS_$*) final recover handoff design_description
 
-$(addprefix signoff_,released compact): signoff_%:
-	$(MAKE) OUTLINE=$* CPUS=$(OUTLINE_CPUS_$*) signoff_level
+$(addprefix signoff_,$(FAMILIES)): signoff_%:
+	$(MAKE) $(FAMILY_$*) CPUS=$(FAMILY_CPUS_$*) signoff_level
 
-signoff_level: final recover handoff
+signoff_level: final recover handoff design_description
 	status=0; \
 	signoff run -j 4 $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) || status=1; \
 	signoff run -j 4 $(RECOVERED_SIGNOFF_ARGS) $(RECOVERED_SIGNOFF_CONFIG) || status=1; \
@@ -222,19 +252,23 @@ pictures: $(BUILD)/6_final.png
 model:
 	python3 -m unittest discover -s model
 
-# Continuous integration: model, function checks with mutants and coverage, and on each outline the flow through
-# placement, equivalence and the constraints of the placed design. The function checks and the two outlines run side
-# by side on their own cores: each outline places on four, then runs equivalence and its early sign-off on two each.
+# Continuous integration: model, function checks with mutants and coverage, and on each level the flow through
+# placement, equivalence and the constraints of the placed design. The function checks and the three levels run side
+# by side on their own cores: each level places on four, then runs equivalence and its early sign-off on two each.
+# The two outlines of the base grade share one synthesis; the fast grade synthesises on its own cores meanwhile.
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
-CI_FUNCTION_CPUS ?= 8-14
+CI_FUNCTION_CPUS ?= 12-14
 CI_PLACE_CPUS_released := 0-3
 CI_PLACE_CPUS_compact := 4-7
+CI_PLACE_CPUS_fast := 8-11
 CI_EQUIV_CPUS_released := 0-1
 CI_EQUIV_CPUS_compact := 4-5
+CI_EQUIV_CPUS_fast := 8-9
 CI_EARLY_CPUS_released := 2-3
 CI_EARLY_CPUS_compact := 6-7
+CI_EARLY_CPUS_fast := 10-11
 
-.PHONY: ci_function ci_layout ci_outline ci_early $(addprefix ci_outline_,released compact)
+.PHONY: ci_function ci_layout ci_base ci_outline ci_early $(addprefix ci_outline_,$(FAMILIES))
 ci: model
 	$(MAKE) -j 2 ci_function ci_layout
 
@@ -243,17 +277,21 @@ ci_function:
 		--out build/signoff/ci_function
 
 ci_layout:
-	$(MAKE) synth
+	$(MAKE) -k -j 2 ci_base ci_outline_fast
+
+ci_base:
+	$(MAKE) synth CPUS=0-7
 	$(MAKE) -k -j 2 ci_outline_released ci_outline_compact
 
-$(addprefix ci_outline_,released compact): ci_outline_%:
-	$(MAKE) OUTLINE=$* ci_outline CPUS=$(CI_PLACE_CPUS_$*) CI_EQUIV_CPUS=$(CI_EQUIV_CPUS_$*) CI_EARLY_CPUS=$(CI_EARLY_CPUS_$*)
+$(addprefix ci_outline_,$(FAMILIES)): ci_outline_%:
+	$(MAKE) $(FAMILY_$*) ci_outline CPUS=$(CI_PLACE_CPUS_$*) CI_EQUIV_CPUS=$(CI_EQUIV_CPUS_$*) CI_EARLY_CPUS=$(CI_EARLY_CPUS_$*)
 
 ci_outline:
+	$(MAKE) synth
 	$(MAKE) place check_floorplan THREADS=4
 	$(MAKE) -j 2 equiv ci_early CPUS=$(CI_EQUIV_CPUS) THREADS=2
 
-ci_early: $(BUILD)/3_place.odb
+ci_early: $(BUILD)/3_place.odb $(LEVEL_DESIGN)
 	taskset -c $(CI_EARLY_CPUS) signoff run $(SIGNOFF_CONFIG) -j 2 --early $(BUILD)/3_place.def --out build/signoff/$(LEVEL)_early
 
 clean:

@@ -1,7 +1,11 @@
 # niltava_me functional mode, in ps and fF
 set_cmd_units -time ps -capacitance fF
 
+# The period of clk is a level's own setting: 889 ps, unless the level sets CORE_PERIOD_PS (the fast grade's 833 ps)
 set core_period 889
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
 set register_period 4000
 
 # Clocks

@@ -69,3 +69,8 @@ set eco_slew_margin 10
 if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"} {
     source flow/settings_compact.tcl
 }
+
+# The fast grade's own values
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"} {
+    source flow/settings_fast.tcl
+}

@@ -68,6 +68,10 @@ if {$step eq "model"} {
         }
         dict set budgets $name $value
     }
+    # The level's own period, which the functional SDC takes in place of its default
+    if {[info exists ::env(CORE_PERIOD_PS)]} {
+        dict set budgets core_period $::env(CORE_PERIOD_PS)
+    }
 
     # Top with the ports of the netlist view
     set file [open $view.v]

@@ -1,14 +1,5 @@
-# niltava_me: modes, macros and crossings, shared by every outline and by the closed and recovered databases
-design = "design.json"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/niltava_me_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/niltava_me_shift.sdc"]
+# niltava_me: macros and crossings, shared by every level and by the closed and recovered databases. The design
+# description and the modes, which carry the period of clk, are each speed grade's own.
 
 # Memories: the kit's macros with our own behavioural models
 [[macro]]

@@ -1,4 +1,4 @@
-include = ["signoff/niltava_me_compact.limits.toml", "signoff/niltava_me_common.toml", "signoff/niltava_me_compact_power.toml"]
+include = ["signoff/niltava_me_compact.limits.toml", "signoff/niltava_me_common.toml", "signoff/niltava_me_modes.toml", "signoff/niltava_me_compact_power.toml"]
 
 # The released netlist laid out on the compact outline
 [files]

@@ -1,5 +1,5 @@
 # niltava_me after leakage recovery on the closed, routed database
-include = ["signoff/niltava_me.limits.toml", "signoff/niltava_me_common.toml", "signoff/niltava_me_power.toml"]
+include = ["signoff/niltava_me.limits.toml", "signoff/niltava_me_common.toml", "signoff/niltava_me_modes.toml", "signoff/niltava_me_power.toml"]
 
 # The closed build that the recovery starts from, and the recovered build
 [vars]
