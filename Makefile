@@ -129,7 +129,7 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb $(call inputs,$(BUILD)/3_place_pictur
 	$(call run_stage,3_place_picture,PICTURE_DEF=$(BUILD)/3_place.def PICTURE=$@ $(DRAW) flow/picture.tcl)
 
 # Clock tree, with repair in both modes at the slow and fast corners
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call inputs,$(BUILD)/4_cts.inputs,$(MODE_CONSTRAINTS) flow/cts.tcl $(LAYOUT_SCRIPTS) \
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call inputs,$(BUILD)/4_cts.inputs,$(MODE_CONSTRAINTS) flow/cts.tcl flow/port_latency.tcl $(LAYOUT_SCRIPTS) \
 		$(call hooks,cts_options repair_design_options),$(LAYOUT_VERSION) $(FAST_LIBS),cts|place)
 	$(call run_stage,4_cts,$(LAYOUT) flow/cts.tcl)
 

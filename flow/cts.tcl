@@ -170,6 +170,11 @@ foreach pin $sram_clocks {
         [$inst getName] [$net getName] $level $arrival [expr {$arrival - $mean}]]
 }
 
+# Latency targets of the port registers, for a level that sets them
+if {[info exists cts_port_windows]} {
+    source flow/port_latency.tcl
+}
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_mode_constraints
