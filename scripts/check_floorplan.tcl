@@ -3,10 +3,11 @@ source flow/settings.tcl
 
 # Targets of the specification for each level, and the least keep-outs that the SRAM pins need
 # Utilisation counts taps too, so the floorplan may lie up to 2 points above the target, and for the released level
-# also up to 2 below it. The compact level must reach its target.
+# also up to 2 below it. The compact level must reach its target. The fast grade lays out its own netlist on the
+# released outline, and is held to the released targets.
 set level $::env(LEVEL)
 switch -- $level {
-    niltava_me { lassign {53.0 51.0 55.0} target_utilisation least_utilisation most_utilisation }
+    niltava_me - niltava_me_fast { lassign {53.0 51.0 55.0} target_utilisation least_utilisation most_utilisation }
     niltava_me_compact { lassign {65.0 65.0 67.0} target_utilisation least_utilisation most_utilisation }
     default { error "check_floorplan: no targets for level $level" }
 }
