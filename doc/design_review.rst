@@ -9,7 +9,8 @@ are fixed in the specification or the interface specification. Findings 18 to 20
 are fixed in the clock-tree and routing stages. Findings 21 to 26 came from reading the released layout and its records before
 hand-off: three mutants that the testbench did not catch, a rise of the static IR drop, and two faults of the build scripts.
 Findings 27 to 34 came from the review of the plan for the compact derivative, by a reviewer who had no part in it, and are fixed in
-the specification's section on the compact outline.
+the specification's section on the compact outline. Findings 35 to 38 came from the review of the plan for the 1.2 GHz speed grade, by
+a reviewer who had no part in it, and are fixed in the specification's section on that grade.
 
 A status of "passes" means that every check in that row has run on this design and passed. The bench runs pass in Verilator at C = 12
 and C = 16, the RTL assertions are active in every bench run, all 51 unit tests of the reference model pass, and the case generator's
@@ -348,3 +349,44 @@ at other M8 phases) are described in the run record "Compact closure".
        that sign-off adds on top, and the cells about 28.7 mW (specification, Compact outline).
      - The load of the ir check, named in the run record "Compact closure" (70.8 mW at the workload, 42.2 mW of it on the SRAMs).
      - passes
+   * - 35
+     - Source and result ports near zero at 833 ps, and moved by a rebuilt tree. At 889 ps the released views leave +63.6 ps on source
+       and +63.4 ps on results at SS. At 833 ps with the same budgets that is about +7.6 and +7.4 ps, and port slack follows the port
+       register's clock arrival against the mean at 1.05 ps a picosecond, so a fast tree whose mean moves by 8 ps passes every clock
+       limit and leaves one direction at -1.0 ps.
+     - serious
+     - Latency windows for the port registers in the fast tree: output-launch registers -15 to 0 ps and input-capture registers 0 to
+       +15 ps against the register mean, inside sign-off's window of 41.7 ps, with internal paths and hold at FF timed with that skew
+       in (specification, 1.2 GHz speed grade, Interfaces at 833 ps).
+     - Sign-off's sdc and clocks checks on both fast databases; ``make port_timing`` on the fast views, with each interface's margin in
+       the integration notes.
+     - planned
+   * - 36
+     - The IR remedy came only after closure, with the forecast 0.05 points under its trigger. Frequency alone gives 1.85% on VSS, and
+       SLVT leakage, hold buffers and larger adders come on top; VSS reaches 2% at about 33 mW of cells. Strengthening a routed
+       database moves cells and wires, and new or wider M7 straps would change the abstract's supply pins.
+     - serious
+     - The grid is decided before placement from a forecast of the first fast database after the clock tree, with at least 0.2 points
+       of margin on each rail. Any strengthening is on M5, M6 and the vias below M7, for the fast level only (specification, 1.2 GHz
+       speed grade, Grid and IR drop).
+     - The ir check on the trial routed from its clock-tree database (run fast_trial_ir), and on both fast databases; a diff of the
+       fast and released abstracts' size and pins.
+     - planned
+   * - 37
+     - The needed speed-up was stated as about 4%. To keep +10 ps the worst path must fall from 863.9 to 823 ps, and the 27 ps of
+       uncertainty cannot shrink, so the logic and wires must lose 40.9 of their 836.9 ps, 4.9%.
+     - minor
+     - Figure corrected (specification, 1.2 GHz speed grade, Timing budget).
+     - The fast trial's slack at placement and after the tree, with its worst cones, in the run record "Fast closure" (runs fast_trial
+       and fast_trial_timing).
+     - passes
+   * - 38
+     - Shared files could move the released and compact rebuilds. A new period written into the one functional SDC or synthesis target
+       changes the released and compact netlists and layouts, and a fallback pipeline stage behind a parameter or generate branch
+       renames instances even where the logic is the released one.
+     - minor
+     - The period is a setting of the level whose default stays 889 ps, and the fast grade's own steps are taken only where its
+       settings ask for them. A fast RTL change would be a patch in ``eco/`` applied to a copy for the fast level only; the RTL stays
+       untouched.
+     - cmp of the released and compact DEFs of a rebuild against those of release 1.2.
+     - planned

@@ -296,6 +296,15 @@ Each net has 22 (VDD) or 23 (VSS) M7 straps, at the released pitch and offsets, 
 of the unit (the nominal phase). The core is 3.74 pitches of 40 um tall, so a placement with the first M8 strap above y = 31.7 um
 leaves only three straps on the unit, and the static drop then passes the 2% limit (run record "Compact closure").
 
+**Arrays.** The compact die is 153.9 um tall, not a multiple of the encoder's 40 um M8 pitch. Compact units abutted in a column
+therefore drift by 6.1 um of phase a unit (4 x 40 - 153.9): with the first unit at the nominal phase, the second has its first M8
+strap at y = 26.1 um and the third at 32.2 um, which leaves it three straps. A column pitch of 160 um, four M8 pitches, keeps every unit
+at the nominal phase, with a gap of 6.1 um between neighbours. A column of sixteen units then spans 15 x 160 + 153.9 = 2,553.9 um
+instead of 2,462.4 um abutted, 91.5 um more. Counted as 243.81 x 160 um slots, each unit takes 39,010 um2 instead of 37,522 um2
+(1,488 um2 more), so sixteen units keep 110,374 um2 of the 134,176 um2 that the compact die saves over sixteen released dies of
+45,908 um2. The released die needs no such pitch, because at 170.37 um four M8 straps cross it at every phase. These figures are
+arithmetic on the die sizes above and the 40 um pitch; no array was laid out.
+
 .. list-table::
    :header-rows: 1
    :widths: 44 30 26

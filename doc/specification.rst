@@ -1045,6 +1045,128 @@ recovery is the same ECO on the compact closed, routed database. Its frozen tabl
 from it in the same way as the released goal (run record "Leakage recovery") and set before the recovery runs.
 
 
+1.2 GHz speed grade
+===================
+
+The level ``niltava_me_fast`` is the released block closed at 1.2 GHz: ``clk`` at 833 ps in mode ``func`` at the same slow corner (SS,
+0.63 V, 100 C) with 5% OCV, then leakage-recovered in the same way as the level ``niltava_me_fast_recovered``. It is a drop-in for the
+released unit. Figures marked "trial" below come from the fast trial, the first run of the level (run record "Fast closure").
+
+What changes and what stays
+---------------------------
+
+Only the period of ``clk`` in ``func`` changes, and with it the synthesis, placement, clock-tree, grid and repair results. The period is a
+setting of the level. The functional constraints take it from ``CORE_PERIOD_PS`` and keep 889 ps without it. The fast sign-off passes it
+as a variable of mode ``func``, and the fast design description is the base one with that period written in. The released and compact
+levels set nothing, and read the same constraints as before. The fast level has a synthesis of its own for 833 ps and builds in
+``build/niltava_me_fast/``. It keeps everything else as released: the RTL, the outline and die, the macro placement, the pin shapes and
+order, the M7 straps and the power pins, the register clock (4 ns), scan shift (10 ns), uncertainty (27 ps setup, 8 ps hold), the port
+budgets in picoseconds (480, 355, 400 and 2,000), insertion at most 350 ps and skew at most 80 ps at SS, TT and FF, SLVT at most 35% and
+RVT at least 30%, static IR drop at most 2% per rail, the die at most 45,910 um2, and the cycle goals. A CU still takes 1,993 cycles,
+1.66 us at 1.2 GHz.
+
+Timing budget
+-------------
+
+The released closed layout kept +25.1 ps of setup at 889 ps, so its worst path needs 863.9 ps, and at 833 ps it would miss by 30.9 ps.
+Its worst cones are the ``u_affine`` accumulator and solver, the affine MV-bit count and the quarter-sample entries of ``u_cost``, 19 to
+26 cells deep and already mostly LVT and SLVT (run record "Closure"). To keep +10 ps at 833 ps the worst path must fall to 823 ps. The
+27 ps of uncertainty cannot shrink, so the logic and wires must lose 40.9 of their 836.9 ps, 4.9%. The levers, in order, are synthesis
+for 833 ps (the adder and comparator structure), SLVT on the critical cones, placement that keeps each cone together, the port
+registers' latency windows, and the repair margins. The closed fast layout must keep at least +10 ps of setup at SS on its internal
+paths, so that leakage recovery has slack to trade.
+
+The synthesis for 833 ps gave 113,065 cells and 21,727 um2 of cell area, against 109,776 cells and 21,465 um2 for 889 ps (+3.0% and
++1.2%), with 14.9% SLVT and 25.9% LVT against 12.7% and 22.9%. In the trial the worst setup at placement, with ideal clocks, was +16.9 ps
+(released +17.5 ps at 889 ps), on the affine MV-bit count into ``u_affine.rate``, the interpolator's column taps into ``va_part`` and
+``u_cost``'s ``term_shift``. After the tree it was +14.2 ps on the flow's placement estimate, and sign-off of the trial's routed
+layout gave +18.7 ps on internal paths, so synthesis alone took the 40.9 ps. The closed figures are in the run record.
+
+Interfaces at 833 ps
+--------------------
+
+Port budgets count from the mean clock arrival at the registers and stay in picoseconds, because the neighbours' wires do not speed up
+with the clock. The table gives, for each interface, what the released views leave at 889 ps (``make port_timing`` on the views of commit 08ba64f, from the integration
+notes), what that becomes
+at 833 ps with nothing else changed, and the worst port path of the trial's sign-off (inside the block, with the budget as the outside
+delay).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Released views at 889 ps
+     - Same at 833 ps
+     - Trial sign-off at 833 ps, in / out
+   * - Window refill
+     - 480 ps
+     - +69.0 ps
+     - about +13 ps
+     - +18.5 / +103.0 ps
+   * - Commands
+     - 355 ps
+     - +116.3 ps
+     - about +60 ps
+     - +101.2 / +142.7 ps
+   * - Source samples
+     - 355 ps
+     - +63.6 ps
+     - about +8 ps
+     - +76.5 / +222.6 ps
+   * - Results
+     - 400 ps
+     - +63.4 ps
+     - about +7 ps
+     - +118.7 / +114.5 ps
+
+Source and results would sit under +10 ps in the views, and a port path's slack follows its register's clock arrival against the mean
+one for one (1.05 ps a picosecond with 5% OCV). A tree whose mean moved by 8 ps would then fail a budget while every clock limit passed.
+The fast tree therefore gives the port registers latency windows against the register mean: a register that launches an output from
+15 ps early to on time (-15 to 0 ps), one that captures an input from on time to 15 ps late (0 to +15 ps), and one that does both within
+15 ps either way. All lie inside the window of 5% of the period (41.7 ps) that sign-off allows around the mean. The clock-tree stage
+moves a register outside its window one level up the tree or behind a clock buffer of its own, and takes back a move that leaves it
+further out. Registers behind a clock gate cannot be moved that way and keep their place. The internal paths into and out of the port
+registers, and hold at FF on the inputs, are timed with that skew in. Each interface's margin on the fast views is in the integration
+notes.
+
+Paths at the SRAMs
+------------------
+
+The SRAMs keep their released clocking, about 10 ps ahead of the register mean, and their views stay typical-only with 10% derates.
+In the trial's sign-off at 833 ps, the worst setup into a macro had +414.9 ps at SS (write data of window bank 3) and the worst read path
+out of one +498.4 ps (the source buffer's read data), so the 56 ps taken from the period leaves them far from binding. Hold into a macro
+was +16.4 ps at FF, and does not depend on the period. These paths rest on the typical-only views and are estimates.
+
+Grid and IR drop
+----------------
+
+Dynamic power scales with the frequency (x 1.067), and leakage rises with the SLVT share. Scaled from the released 1.61% (VDD) and 1.73%
+(VSS), frequency alone gives about 1.72% and 1.85%, and VSS would reach 2% at about 33 mW of cells. Strengthening the grid of a closed,
+routed layout would move cells and wires, so the grid is decided before placement, from the first fast database after the clock tree,
+with at least 0.2 points of margin on each rail. Any strengthening would be on M5, M6 and the vias below M7, in a step for the fast level
+only, so that the M7 straps where the encoder's M8 lands, and with them the abstract's supply pins, stay as released.
+
+Sign-off's ir check extracts the routed wires, and on the trial's clock-tree database it stopped with "extraction found no routed net".
+The forecast therefore comes from the trial routed on that clock-tree database with the released grid, at the workload's own power and
+leakage: 1.64% on VDD and 1.78% on VSS, margins of 0.36 and 0.22 points, with the hot spot at the clock buffer of window bank 2 at the
+top of its channel, as on the released layout. Both margins meet the 0.2 points, so the fast level keeps the released grid unchanged.
+VSS has 0.02 points to spare over that margin, and the closed and recovered fast databases are checked again.
+
+Clock tree and Vt
+-----------------
+
+The tree keeps its root, its structure and the SRAM branches, and is built on the fast placement. Its skew costs a larger share of the
+period (40 ps is 4.8% of 833 ps), and it is measured at every corner. In the trial's sign-off the mean arrival at the registers was
+261.3 ps at SS and the skew 40.8 ps, and the port registers lay at most 24.3 ps from the mean. The Vt rules are those of the released
+level: synthesis and repair start from RVT and LVT and use SLVT where a path needs it, under the caps of 35% SLVT and at least 30% RVT.
+After the trial's tree the census was RVT 56.7%, LVT 28.0%, SLVT 15.3% of 124,072 cells. Leakage recovery is the released ECO on the fast
+closed, routed database, with its own frozen table and a leakage goal derived from that database before the recovery runs.
+
+If 833 ps could not be closed on the frozen RTL, the limiting unit would get a pipeline stage as a patch in ``eco/`` that make applies to
+a copy of the RTL for the fast level only, because even a parameter around the existing logic would rename instances and change the
+released layouts. The trial closed without one.
+
 Hierarchy
 =========
 
