@@ -9,9 +9,11 @@ fail() {
     exit 1
 }
 
-# Floorplan utilisation of each level: the released outline at 53% +- 0.5, the compact one at 65% or more
+# Floorplan utilisation of each level: the released outline at 53% +- 0.5, the compact one at 65% or more. The fast
+# grade lays out its own netlist, 1.2% more cell area, on the released outline, and may fill it up to 54%.
 case "${LEVEL:-}" in
     niltava_me) target_utilisation=53.0; least_utilisation=52.5; most_utilisation=53.5 ;;
+    niltava_me_fast) target_utilisation=53.0; least_utilisation=52.5; most_utilisation=54.0 ;;
     niltava_me_compact) target_utilisation=65.0; least_utilisation=65.0; most_utilisation=65.5 ;;
     *) fail "no floorplan target for level '${LEVEL:-}'" ;;
 esac
