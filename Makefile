@@ -22,6 +22,9 @@ ifneq ($(CORE_PERIOD_PS_$(GRADE)),)
 export CORE_PERIOD_PS := $(CORE_PERIOD_PS_$(GRADE))
 endif
 
+# The fast grade keeps the released abstract's pins, placed from the committed copy
+FLOORPLAN_PINS := $(if $(filter fast,$(GRADE)),views/$(DESIGN).lef)
+
 # Settings by stage, and what the compact outline and the fast grade set differently
 SETTINGS_FILES := flow/settings.tcl $(if $(filter compact,$(OUTLINE)),flow/settings_compact.tcl) \
 	$(if $(filter fast,$(GRADE)),flow/settings_fast.tcl)
@@ -109,7 +112,8 @@ $(SYNTH_NETLIST): $(call inputs,$(SYNTH_BUILD)/1_synth.inputs,$(RTL_FILES) $(SOU
 
 # Floorplan, scan flops and power grid
 $(BUILD)/2_1_floorplan.odb: $(SYNTH_NETLIST) \
-		$(call inputs,$(BUILD)/2_1_floorplan.inputs,$(CONSTRAINTS) flow/floorplan.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),floorplan)
+		$(call inputs,$(BUILD)/2_1_floorplan.inputs,$(CONSTRAINTS) flow/floorplan.tcl flow/pins_from_lef.tcl $(FLOORPLAN_PINS) \
+		$(LAYOUT_SCRIPTS),$(LAYOUT_VERSION),floorplan)
 	$(call run_stage,2_1_floorplan,$(LAYOUT) flow/floorplan.tcl)
 
 $(BUILD)/2_2_scan.odb: $(BUILD)/2_1_floorplan.odb \
@@ -221,6 +225,7 @@ signoff_level: final recover handoff design_description
 	signoff run -j 4 $(RECOVERED_SIGNOFF_ARGS) $(RECOVERED_SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks_recovered || status=1; \
+	$(if $(filter fast,$(GRADE)),$(MAKE) lef_compare || status=1;) \
 	exit $$status
 
 # Static IR drop with the encoder's M8 straps at another phase: make ir_phase IR_FIRST_Y=37. The configuration is

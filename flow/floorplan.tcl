@@ -182,6 +182,9 @@ set_io_pin_constraint -pin_names [ports_named clk reg_clk rst_n reg_rst_n reg_re
 set_io_pin_constraint -pin_names [ports_named reg_wdata* reg_rdata*] -region bottom:$edge_margin-[expr {0.25 * $die_width}]
 set_io_pin_constraint -pin_names [ports_named scan_*] -region bottom:[expr {0.25 * $die_width}]-[expr {0.5 * $die_width}]
 place_pins -hor_layers [lindex $floorplan_pin_layers 0] -ver_layers [lindex $floorplan_pin_layers 1]
+if {[info exists floorplan_pins_from]} {
+    source flow/pins_from_lef.tcl
+}
 
 # Taps, and rows cut around the SRAMs
 tapcell -distance $floorplan_tap_distance \

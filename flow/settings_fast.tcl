@@ -7,3 +7,7 @@ set cts_port_windows {{-15 0} {0 15} {-15 15}}
 set cts_port_inputs {refill_valid refill_data[*] cmd_valid cmd_data[*] src_valid src_data[*] res_ready}
 set cts_port_outputs {refill_ready cmd_ready src_ready res_valid res_data[*]}
 set cts_port_delay_buffer BUFx2_ASAP7_75t_SL
+
+# Floorplan
+# The fast unit is a drop-in for the released one, so its pins are those of the released abstract.
+set floorplan_pins_from views/niltava_me.lef

@@ -164,3 +164,20 @@ port_timing_test:
 		$(SDC_FILE) > $(BAD_VIEWS)/refill_late.sdc
 	$(call handoff_failure,port_timing_refill_late,$(MAKE) --no-print-directory port_timing PORT_TIMING_SDC=$(BAD_VIEWS)/refill_late.sdc \
 		PORT_TIMING_WORK=$(BAD_VIEWS)/port_timing,port_timing FAIL summary: refill below 0)
+
+# A drop-in's abstract against the released one: the macro's header (name, class, SIZE) and every pin's direction,
+# layer, shape and place must be equal; OBS may differ. The fast grade's make signoff runs it on the built abstract.
+LEF_REFERENCE ?= views/$(DESIGN).lef
+
+.PHONY: lef_compare lef_compare_test
+
+lef_compare: $(VIEW).lef
+	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VIEW).lef
+
+# The comparison must fail with the clk pin moved up by one M4 track (48 nm)
+lef_compare_test: $(VIEW).lef
+	@mkdir -p $(BAD_VIEWS)
+	@perl -pe '$$pin = /^  PIN clk$$/ ? 1 : /^  END clk$$/ ? 0 : $$pin; \
+		s/^(\s+RECT\s+)(\S+) (\S+) (\S+) (\S+)/sprintf("%s%s %.3f %s %.3f", $$1, $$2, $$3 + 0.048, $$4, $$5 + 0.048)/e if $$pin' \
+		$(VIEW).lef > $(BAD_VIEWS)/clk_moved.lef
+	$(call handoff_failure,lef_compare_clk_moved,python3 scripts/lef_compare.py $(LEF_REFERENCE) $(BAD_VIEWS)/clk_moved.lef,lef_compare FAIL .*differs)
