@@ -12,7 +12,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
-foreach {layer strap} [list M5 $pdn_m5 M6 $pdn_m6 M7 $pdn_m7] {
+# A level that sets pdn_m5_extra gets a second set of M5 straps between the first (the fast grade)
+set straps [list M5 $pdn_m5 M6 $pdn_m6 M7 $pdn_m7]
+if {[info exists pdn_m5_extra]} {
+    lappend straps M5 $pdn_m5_extra
+}
+foreach {layer strap} $straps {
     add_pdn_stripe -grid core -layer $layer \
         -width [dict get $strap width] -spacing [dict get $strap spacing] \
         -pitch [dict get $strap pitch] -offset [dict get $strap offset]

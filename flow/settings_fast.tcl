@@ -11,3 +11,10 @@ set cts_port_delay_buffer BUFx2_ASAP7_75t_SL
 # Floorplan
 # The fast unit is a drop-in for the released one, so its pins are those of the released abstract.
 set floorplan_pins_from views/niltava_me.lef
+
+# Power grid
+# The first fast closed layout failed the 2% limit on VSS (2.31%) at the top of the channel between window banks 1 and
+# 2, where the last VSS M5 strap stands 4.6 um short of the macro halo, so the M1 and M2 rails there run that far from a
+# via up. A second set of M5 straps, half a pitch from the first, halves that distance everywhere. The M6 and M7 straps,
+# and with them the abstract's supply pins, stay as released.
+set pdn_m5_extra {width 0.12 spacing 0.072 pitch 5.4 offset 3.0}
