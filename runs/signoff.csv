@@ -57,20 +57,20 @@ niltava_me_fast,bench_cu_cycles,1993
 niltava_me_fast,bench_cu_interval,1678
 niltava_me_fast,bench_cu_latency,7275
 niltava_me_fast,bench_sad_columns,12
-niltava_me_fast,cell_area_um2,20432.9
+niltava_me_fast,cell_area_um2,20457.9
 niltava_me_fast,core_area_um2,44062.4
 niltava_me_fast,cu_cycle_margin,189.667
 niltava_me_fast,die_area_um2,45907.9
 niltava_me_fast,excepted_endpoints,120
 niltava_me_fast,exceptions,9
-niltava_me_fast,hold_slack_ns,0.010219
+niltava_me_fast,hold_slack_ns,0.008873
 niltava_me_fast,max_delays_ns,14.833
 niltava_me_fast,period_ns,0.833
-niltava_me_fast,power_mw,74.9
-niltava_me_fast,setup_slack_ns,0.017564
+niltava_me_fast,power_mw,74.8807
+niltava_me_fast,setup_slack_ns,0.016397
 niltava_me_fast,synth_cells,113058
 niltava_me_fast,timed_endpoints,97918
-niltava_me_fast,wire_length_um,759801
+niltava_me_fast,wire_length_um,776355
 niltava_me_recovered,bench_cu_cycles,1993
 niltava_me_recovered,bench_cu_interval,1678
 niltava_me_recovered,bench_cu_latency,7275
