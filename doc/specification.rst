@@ -1055,7 +1055,9 @@ released unit. Figures marked "trial" below come from the fast trial, the first 
 What changes and what stays
 ---------------------------
 
-Only the period of ``clk`` in ``func`` changes, and with it the synthesis, placement, clock-tree, grid and repair results. The period is a
+Only the period of ``clk`` in ``func`` changes, and with it the synthesis, placement, clock-tree, grid and repair results. The fast
+level's own steps are the released pins placed from the released abstract (``place_pins`` on another netlist would place them
+elsewhere), the port registers' latency windows and the second set of M5 straps below. The period is a
 setting of the level. The functional constraints take it from ``CORE_PERIOD_PS`` and keep 889 ps without it. The fast sign-off passes it
 as a variable of mode ``func``, and the fast design description is the base one with that period written in. The released and compact
 levels set nothing, and read the same constraints as before. The fast level has a synthesis of its own for 833 ps and builds in
@@ -1150,8 +1152,13 @@ only, so that the M7 straps where the encoder's M8 lands, and with them the abst
 Sign-off's ir check extracts the routed wires, and on the trial's clock-tree database it stopped with "extraction found no routed net".
 The forecast therefore comes from the trial routed on that clock-tree database with the released grid, at the workload's own power and
 leakage: 1.64% on VDD and 1.78% on VSS, margins of 0.36 and 0.22 points, with the hot spot at the clock buffer of window bank 2 at the
-top of its channel, as on the released layout. Both margins meet the 0.2 points, so the fast level keeps the released grid unchanged.
-VSS has 0.02 points to spare over that margin, and the closed and recovered fast databases are checked again.
+top of its channel, as on the released layout. Both margins met the 0.2 points, and the grid was first kept as released. The trial,
+however, had pins of its own. With the released pins, the refill port buffers and repair buffers crowd the top rows of the channels,
+and the first closed layout read 2.31% on VSS at the top of the channel between window banks 1 and 2. There the last VSS M5 strap of
+the 5.4 um pitch stands 4.6 um short of the macro halo, because the next one falls inside the halo, so the M1 and M2 rails run that far
+from a via up. The fast level therefore has a second set of M5 straps half a pitch from the first (offset 3.0 um), with their vias
+down to the rails and up to M6, which halves the longest run of rail to a via everywhere. M6, M7 and the abstract's supply pins stay as
+released. The run record "Fast closure" gives the drop of the closed and recovered fast databases.
 
 Clock tree and Vt
 -----------------
