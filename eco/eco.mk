@@ -18,7 +18,7 @@ RECOVER_SCRIPTS := eco/recover.tcl eco/vt_rules.tcl $(LAYOUT_SCRIPTS) $(call hoo
 
 # The closed database by date and the rest by content, as in the flow's stages
 $(RECOVERED_VIEWS) &: $(CLOSED_BUILD)/6_final.def \
-		$(call inputs,$(RECOVERED_BUILD)/recover.inputs,$(MODE_CONSTRAINTS) $(RECOVER_SCRIPTS),$(LAYOUT_VERSION) $(FAST_LIBS) $(RCX_RULES))
+		$(call inputs,$(RECOVERED_BUILD)/recover.inputs,$(MODE_CONSTRAINTS) $(RECOVER_SCRIPTS),$(LAYOUT_VERSION) $(FAST_LIBS) $(RCX_RULES),recover)
 	$(call recover_step,recover,CLOSED_BUILD=$(CLOSED_BUILD) FLOW_BUILD=$(RECOVERED_BUILD) $(LAYOUT) eco/recover.tcl)
 
 $(RECOVERED_BUILD)/6_final.gds: $(RECOVERED_BUILD)/6_final.def \

@@ -137,9 +137,29 @@ proc reference_registers {} {
     return $registers
 }
 
+# Logic cells on the paths between the ports and their registers, for a level that holds them (the fast grade, whose
+# port paths keep the least margin): the fan-out of every timed input up to its registers and the fan-in of every output
+proc port_path_cells {} {
+    set inputs {}
+    foreach port [get_ports -filter "direction == input"] {
+        if {![llength [get_property $port clocks]]} {
+            lappend inputs $port
+        }
+    }
+    set cells {}
+    foreach cell [concat [get_fanout -from $inputs -only_cells] [get_fanin -to [get_ports -filter "direction == output"] -only_cells]] {
+        if {[get_full_name $cell] ne "" && ![get_property $cell is_sequential]} {
+            dict set cells [db_name $cell] 1
+        }
+    }
+    puts "port path cells: [dict size $cells]"
+    return $cells
+}
+
 # Each LVT or SLVT logic cell, with the reason it stays, or an empty reason when it may be swapped
 proc classify_cells {} {
     set registers [port_registers]
+    set port_paths [expr {[info exists ::recover_hold_port_paths] && $::recover_hold_port_paths ? [port_path_cells] : {}}]
     set references [reference_registers]
     set buffers [port_buffers]
     set cells {}
@@ -163,6 +183,8 @@ proc classify_cells {} {
             set reason constant
         } elseif {[dict exists $buffers $name]} {
             set reason port_buffer
+        } elseif {[dict exists $port_paths $name]} {
+            set reason port_path
         } elseif {[$inst isDoNotTouch]} {
             set reason dont_touch
         } else {

@@ -18,3 +18,9 @@ set floorplan_pins_from views/niltava_me.lef
 # via up. A second set of M5 straps, half a pitch from the first, halves that distance everywhere. The M6 and M7 straps,
 # and with them the abstract's supply pins, stay as released.
 set pdn_m5_extra {width 0.12 spacing 0.072 pitch 5.4 offset 3.0}
+
+# Leakage recovery
+# The first fast recovery kept 3 ps by its own timer and missed setup at SS by 0.35 ps in sign-off on refill_valid
+# into the refill skid. As the specification plans, the port registers' first and last cells stay fast: every logic
+# cell between a port and its registers keeps its closed threshold.
+set recover_hold_port_paths 1
