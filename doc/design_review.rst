@@ -360,7 +360,9 @@ at other M8 phases) are described in the run record "Compact closure".
        in (specification, 1.2 GHz speed grade, Interfaces at 833 ps).
      - Sign-off's sdc and clocks checks on both fast databases; ``make port_timing`` on the fast views, with each interface's margin in
        the integration notes.
-     - planned
+     - passes on the closed database (fast_closed: port registers within 18.0 ps of the mean; views leave at least +22.9 ps of setup
+       at SS); the recovered database's sign-off is not yet ended. The windows themselves are met in part: registers behind clock
+       gates keep their place (run record "Fast closure")
    * - 36
      - The IR remedy came only after closure, with the forecast 0.05 points under its trigger. Frequency alone gives 1.85% on VSS, and
        SLVT leakage, hold buffers and larger adders come on top; VSS reaches 2% at about 33 mW of cells. Strengthening a routed
@@ -371,7 +373,9 @@ at other M8 phases) are described in the run record "Compact closure".
        speed grade, Grid and IR drop).
      - The ir check on the trial routed from its clock-tree database (run fast_trial_ir), and on both fast databases; a diff of the
        fast and released abstracts' size and pins.
-     - planned
+     - passes on the closed database (fast_closed_ir: 1.39% and 1.68%) and in lef_compare; the forecast of 0.22 points did not hold
+       with the released pins (2.31% on VSS in fast_closed_2), and the fast level got a second set of M5 straps; the recovered
+       database is not yet ended
    * - 37
      - The needed speed-up was stated as about 4%. To keep +10 ps the worst path must fall from 863.9 to 823 ps, and the 27 ps of
        uncertainty cannot shrink, so the logic and wires must lose 40.9 of their 836.9 ps, 4.9%.
@@ -389,4 +393,5 @@ at other M8 phases) are described in the run record "Compact closure".
        settings ask for them. A fast RTL change would be a patch in ``eco/`` applied to a copy for the fast level only; the RTL stays
        untouched.
      - cmp of the released and compact DEFs of a rebuild against those of release 1.2.
-     - planned
+     - passes at commit adf1cc0 (all four DEFs equal to a rebuild of facddb1) and for the released outline at the state of commit
+       752700d; planned at the release commit

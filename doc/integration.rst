@@ -366,6 +366,89 @@ Register port     ``reg_*``       ``reg_clk``  2.0 ns  1,612.0               16.
 The mean clock arrival at the registers, which the budgets count from, is 245.7 ps for ``clk`` and 72.8 ps for ``reg_clk`` at SS, and
 162.5 ps and 44.3 ps at FF.
 
+1.2 GHz speed grade
+===================
+
+The fast unit (level ``niltava_me_fast``) is the same RTL synthesised and closed with ``clk`` at 833 ps (1.2 GHz) in mode func, at
+the same slow corner and with the same budgets, and then leakage-recovered. It is a drop-in for the released unit: same die, same
+pins, same supply straps, the cell name ``niltava_me``. Its recovered database is handed over with the views named
+``niltava_me_fast*`` (``build/niltava_me_fast_views/``, and under ``views/`` the LEF and the SS and FF Liberty models). A chip uses one
+grade, because both define the cell ``niltava_me``. Figures in this section come from runs fast_closed and fast_recovered (run record
+"Fast closure") and from the views built from the recovered database, as each row names.
+
+===========  ===========  ==================  ==========  =======================
+Clock        Port         Mode func           Mode shift  Relation
+===========  ===========  ==================  ==========  =======================
+``clk``      ``clk``      833 ps (1.2 GHz)    10 ns
+``reg_clk``  ``reg_clk``  4.0 ns (250 MHz)    10 ns       asynchronous to ``clk``
+===========  ===========  ==================  ==========  =======================
+
+**Drop-in condition.** ``make GRADE=fast lef_compare`` compares the fast abstract with the committed released one, section by section:
+the macro's name, class and ``SIZE 269.46 BY 170.37``, and every one of the 566 pins (the 564 signal pins and VDD and VSS on M7) with its
+direction, use, layer, shape and place. It printed "lef_compare PASS views/niltava_me_fast.lef equals views/niltava_me.lef in the macro's header
+(SIZE 269.46 BY 170.37 ;) and all 566 pins, 4014 lines compared; OBS not compared" on the committed views. The OBS sections are not compared and differ, because the cells and wires
+inside differ. The fast unit therefore takes the released unit's place, pin for pin, with the same M8 strap phase rules (four straps
+cross it at every phase). Its Liberty models and SPEF are its own.
+
+**Grid.** The fast unit has a second set of M5 straps inside, half a pitch from the released ones, because the first fast layout with
+the released pins passed 2% of static drop on VSS at the top of the channel between window banks 1 and 2. The M6 and M7 straps and the
+supply pins are the released ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Figure
+     - Value
+     - Source
+   * - Static IR drop, closed database (nominal phase)
+     - 1.39% on VDD, 1.68% on VSS (11.8 mV at (114.7, 167.9) um), margins 0.61 and 0.32 points
+     - fast_closed_ir, fast_closed
+   * - ``clk`` insertion at SS, TT, FF
+     - 292, 228, 194 ps
+     - clock-tree script after fast_closed (the recovery leaves the tree alone)
+   * - ``clk`` skew at SS, TT, FF
+     - 38, 29, 24 ps
+     - clock-tree script after fast_closed
+   * - Setup at SS, hold at FF, closed database
+     - +16.4 ps, +8.9 ps
+     - fast_closed
+   * - Power at the workload, closed database
+     - 74.9 mW (43.6 mW of it on the seven SRAMs, 8.0 mW on the clock network)
+     - fast_closed
+   * - Leakage at TT, closed database (recovered goal at most 1.142 mW)
+     - 1.158 mW
+     - fast_closed
+   * - Vt census, recovered layout (SLVT at most 35%, RVT at least 30%)
+     - RVT 69.4%, LVT 23.3%, SLVT 7.3% of 127,821 cells by the flow's census (closed 56.9%, 28.8%, 14.3% by vt_census)
+     - recovery of commit 5139264, vt_census after fast_closed
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 34.6 ps
+     - fast_closed
+
+The port timing of the fast views, from ``make port_timing GRADE=fast`` on the views committed in 9faa127 (the recovered database of
+commit 5139264, whose recovery keeps every cell on a port path at its closed threshold), with the same top
+and budgets as above and ``clk`` at 833 ps:
+
+================  ==============  ===========  ======  ====================  ===================
+Interface         Ports           Clock        Budget  Setup slack SS (ps)   Hold slack FF (ps)
+================  ==============  ===========  ======  ====================  ===================
+Window refill     ``refill_*``    ``clk``      480 ps  51.9                  29.5
+Commands          ``cmd_*``       ``clk``      355 ps  122.4                 33.9
+Source samples    ``src_*``       ``clk``      355 ps  122.5                 34.9
+Results           ``res_*``       ``clk``      400 ps  132.2                 40.3
+Register port     ``reg_*``       ``reg_clk``  2.0 ns  1,628.2               14.5
+================  ==============  ===========  ======  ====================  ===================
+
+The mean clock arrival at the registers, which the budgets count from, is 262.4 ps for ``clk`` and 67.3 ps for ``reg_clk`` at SS, and
+175.8 ps and 43.6 ps at FF. At 833 ps every interface keeps more than the +10 ps that the specification asks of internal paths. The
+released views at 889 ps leave +69.0, +116.3, +63.6 and +63.4 ps on the four clk interfaces; taking the 56 ps off the period alone
+would have left about +13, +60, +8 and +7 ps, and the fast synthesis and placement gained the rest.
+
+The latency windows of the fast tree place the port registers that launch an output from 15 ps early to on time, and those that capture
+an input from on time to 15 ps late, against the mean arrival (specification, 1.2 GHz speed grade). Registers behind a clock gate keep
+their place; sign-off's clocks check puts every port register within 18.0 ps of the mean at SS (run fast_closed) (limit 41.7 ps).
+
 Estimates and open items
 ========================
 

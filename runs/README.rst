@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run of the flow that decided something. Slacks are at SS in ns of the 889 ps clock, with the
+One row a run of the flow that decided something. Slacks are at SS in ps of the 889 ps clock (833 ps for the fast runs), with the
 clocks ideal until a clock tree exists. "Cells" and "Area" (standard cells without the seven macros, 4,574.6 um2)
 are those of the synthesised netlist for the placement runs and of the final layout for the routed runs. Each run names the commit it was made from and its record.
 
@@ -267,3 +267,91 @@ release commit and compared each sign-off figure with the rows that compact_clos
      - 123,762 and 124,304
      - 20,146 and 20,127
      - `release_1_2 <release_1_2.rst>`__
+   * - fast_trial
+     - adf1cc0 (flow; fast synthesis for 833 ps)
+     - GDS, flow only
+     - +18.7 internal, +18.5 ports (sign-off timing, SS, run fast_trial_timing)
+     - 0
+     - +10.3 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - 126,443
+     - 20,332.7
+     - `fast <fast.rst>`__
+   * - fast_cts_forecast
+     - adf1cc0
+     - ir check on the trial's clock-tree DEF
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not judged
+     - 124,072
+     - 20,111.6
+     - `fast <fast.rst>`__
+   * - fast_trial_ir
+     - adf1cc0
+     - ir check on the trial's routed layout
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - 126,443
+     - 20,332.7
+     - `fast <fast.rst>`__
+   * - fast_closed_1
+     - 498bceb (pins from the fast netlist)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +17.6 (sign-off, SS)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0
+     - 0 in 98 windows, and in two more draws
+     - not counted
+     - not counted
+     - `fast <fast.rst>`__
+   * - fast_closed_2
+     - 2460759 (released pins)
+     - GDS, whole sign-off stopped after its ir verdict
+     - +15.7 internal, +24.6 ports (sign-off, SS)
+     - 0
+     - +9.0 (sign-off, FF)
+     - 0
+     - 0 in two draws (fast_drc_seed2 and 3)
+     - 128,203
+     - 20,482.3
+     - `fast <fast.rst>`__
+   * - fast_closed
+     - e291dd7 (extra M5 straps)
+     - GDS, whole sign-off
+     - +16.4 internal, +26.8 ports (sign-off, SS)
+     - 0
+     - +8.9 (sign-off, FF)
+     - 0
+     - 0 in 98 windows, and 0 in two more draws
+     - 127,821
+     - 20,457.9
+     - `fast <fast.rst>`__
+   * - fast_recovered_1
+     - e8643b2
+     - recovered GDS, whole sign-off stopped after 25 minutes
+     - -0.35 on refill_valid (sign-off, SS)
+     - -0.35
+     - not judged
+     - not changed
+     - not judged
+     - 127,821
+     - 20,457.9
+     - `fast <fast.rst>`__
+   * - fast_recovered
+     - 9faa127 (port paths held)
+     - recovered GDS, whole sign-off with --record
+     - see runs/fast.rst
+     - see runs/fast.rst
+     - see runs/fast.rst
+     - not changed
+     - see runs/fast.rst
+     - 127,821
+     - 20,457.9
+     - `fast <fast.rst>`__

@@ -176,7 +176,7 @@ record) ended::
 
 and wrote its 18 figures to ``runs/signoff.csv`` (committed in c8bdf26): setup +16.4 ps at SS, hold +8.9 ps at FF, 74.9 mW at the
 workload, 20,458 um2 of cells. Read from its timing reports (``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv`` of the run),
-the worst setup at SS of each kind of path:
+the worst setup at SS of each kind of path (hold at FF beside it):
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +243,81 @@ comparison fail. ``make GRADE=fast port_timing`` on the fast views:
     port_timing res    clk     budget  400 ps, setup at SS   58.8 ps, hold at FF  40.3 ps
     port_timing reg    reg_clk budget 2000 ps, setup at SS 1628.2 ps, hold at FF  14.5 ps
     port_timing PASS 5 interfaces, mean arrival at SS clk 262.4, reg_clk 67.3 ps, at FF clk 175.8, reg_clk 43.6 ps
+
+First recovered sign-off
+------------------------
+
+Run fast_recovered_1 (``signoff run signoff/niltava_me_fast_recovered.toml -j 4 --record``, commit e8643b2, cores 0 to 7) was stopped
+after 25 minutes, once two of its checks had failed:
+
+- slack: "fail setup/func/SS: -0.000353 ns (at least 0), refill_valid to u_refill_skid.in_ready$_DFF_P_/D; 1 of 48778 endpoints
+  miss, by 0.000353 ns in all". The recovery keeps 3 ps of setup by its own timer, a margin set on the released database, where our
+  timer read at most 1.4 ps more than sign-off. On this port path of the fast database it read at least 3.35 ps more.
+- rebuilt: 0 of 3, because the run started a minute before ``make GRADE=fast views`` copied the views under ``views/``; a slip of
+  this record's order, not of the views.
+
+Lock, size, bench, structure, design, coverage, grid, placement, crossings, equiv, frozen (20 of 20), lvs, macros, electrical,
+parasitics, corners, rtl and power had passed by then; its record was not kept. The specification keeps the port registers' first and
+last cells fast, and commit 5139264 makes the recovery hold them for the fast grade: every logic cell between a port and its
+registers keeps its closed threshold. That holds 2,606 cells, of which 54 are LVT or SLVT, and ``make leakage_target`` gives 1.1415 mW
+with them held, so the goal stays 1.142 mW.
+
+CI
+--
+
+Run ci_c8bdf26 was ``.ci/run`` in a clean clone of commit c8bdf26 under ``env -i`` with an empty HOME. It ended with exit status 0
+after 905 s (15.1 minutes), under the 20 minutes of the target, while a sign-off run (cores 0 to 7), two DRC draws (8 to 11) and our
+checks (12 to 14) shared the machine, so it says little about CI on an idle machine (508 s for two levels at facddb1). The three levels
+placed side by side, and each passed the floorplan and scan check (fast: 53.8% at the floorplan and 55.0% placed, 16 chains, 49,871
+checks, 0 failed, at 4 threads), the equivalence proof of its placed netlist (three "Verdict: EQUIVALENT") and its early sign-off
+(SIGNOFF PARTIAL with 5 passed each). The function checks passed on the released configuration. ``signoff run --only lock,design`` of
+the five configurations that include the split modes files (niltava_me, niltava_me_recovered, niltava_me_compact,
+niltava_me_compact_recovered, niltava_me_fast_recovered, each with its own ``--out``) passed both checks in each.
+
+Recovery with the port paths held
+---------------------------------
+
+``make GRADE=fast recover handoff`` at commit 5139264 swapped 17,759 of 52,792 free cells (SL to R 7,238, SL to L 1,735, L to R 8,786)
+in 682 s, nothing moved, added or removed; our leakage figure at SS fell from 2.482 to 2.081 mW (16.1%), and the flow's census of the
+recovered layout is RVT 69.4%, LVT 23.3%, SLVT 7.3% of 127,821 cells. Every read-back of the hand-off passed, and ``make GRADE=fast
+lef_compare`` again found the size and all 566 pins equal to the released abstract. The views are committed in 9faa127. With the port
+paths at their closed thresholds, ``make GRADE=fast port_timing`` on these views gives:
+
+::
+
+    port_timing refill clk     budget  480 ps, setup at SS   51.9 ps, hold at FF  29.5 ps
+    port_timing cmd    clk     budget  355 ps, setup at SS  122.4 ps, hold at FF  33.9 ps
+    port_timing src    clk     budget  355 ps, setup at SS  122.5 ps, hold at FF  34.9 ps
+    port_timing res    clk     budget  400 ps, setup at SS  132.2 ps, hold at FF  40.3 ps
+    port_timing reg    reg_clk budget 2000 ps, setup at SS 1628.2 ps, hold at FF  14.5 ps
+    port_timing PASS 5 interfaces, mean arrival at SS clk 262.4, reg_clk 67.3 ps, at FF clk 175.8, reg_clk 43.6 ps
+
+Two more DRC draws of the closed layout of e291dd7 (fast_drc_seed2 and fast_drc_seed3, ``--only drc --seed 2`` and ``--seed 3``,
+``-j 2`` each) passed, each with no judged marker in its 98 of 486 windows.
+
+Recovered sign-off
+------------------
+
+Run fast_recovered (``signoff run signoff/niltava_me_fast_recovered.toml -j 7 --record`` at commit 9faa127, on all 15 cores, started
+at 23:57 UTC) had not ended when this record was committed; its verdict is not recorded here.
+
+Noticed and left alone
+----------------------
+
+- The port registers meet their latency windows only in part. On the placement with the released pins 113 of 128 launching, 598 of
+  639 capturing and 4 of 4 dual registers lay inside their windows after the step, the worst 4.3 ps outside; the step kept 1 of 27
+  moves, and its take-back left the census a little worse than before it on capturing registers (611 inside before). Sign-off's
+  clocks check, which is the limit, puts them within 18.0 ps of the mean against 41.7 ps.
+- With the released pins the flow's own slack after the tree is +0.3 ps (placement estimate), against +14.2 ps in the trial; routing
+  and sign-off's extraction bring it to +16.4 ps.
+- The ir check cannot judge a clock-tree database (no routed net), so the forecast came from a routed trial.
+- The VSS hot spot is still the top of the channel between window banks 1 and 2 (11.8 mV), now 0.32 points under the limit.
+- The recovery's rounds repeatedly meet two hold endpoints that the closed layout already leaves 0.02 ps under its 10 ps margin
+  (``u_affine.u_solve.mul_x[39]`` to ``piece[3][41]`` SI) and undo swaps around them; it ends, in 682 s.
+- ``make lef_compare`` with the default level compares the released views with the committed released LEF and, with no recovered
+  database at hand, builds the whole released flow first; one such run at the state of commit 752700d gave released DEFs equal to
+  those of release 1.2 (sha256 ba69cdc7fac579a6... and d437225233b3f6f2...).
+- The released and compact DEFs were compared with a rebuild of release 1.2 at commit adf1cc0 only (all four equal); the commits
+  after it change the floorplan, grid, clock-tree and recovery scripts behind settings that only the fast grade sets, and the cmp at
+  the release commit is still to be run.
+- Release 1.3's whole ``make signoff`` of six databases has not been run, nor ``make -q`` after it.
