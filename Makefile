@@ -244,14 +244,17 @@ ir_phase:
 	sed -e 's#"signoff/$(LEVEL)_power.toml"#"$(IR_BUILD)/power.toml"#' -e '1i name = "$(IR_NAME)"' $(IR_CONFIG) > $(IR_BUILD)/config.toml
 	signoff run -j 2 $(IR_BUILD)/config.toml --only power,ir --out build/signoff/$(IR_NAME)
 
-# The README's small pictures of the final layouts (ImageMagick), the compact one at half the released one's scale
-PICTURE_released := doc/images/layout.png
-PICTURE_compact := doc/images/layout_compact.png
-PICTURE_WIDTH_released := 640
-PICTURE_WIDTH_compact := 290
+# The README's small pictures of the final layouts (ImageMagick), the compact one at half the released one's scale and the
+# fast one at half its width, from the closed layout of each level
+PICTURE_niltava_me := doc/images/layout.png
+PICTURE_niltava_me_compact := doc/images/layout_compact.png
+PICTURE_niltava_me_fast := doc/images/layout_fast.png
+PICTURE_WIDTH_niltava_me := 640
+PICTURE_WIDTH_niltava_me_compact := 290
+PICTURE_WIDTH_niltava_me_fast := 320
 
 pictures: $(BUILD)/6_final.png
-	convert $< -resize $(PICTURE_WIDTH_$(OUTLINE))x -colors 16 PNG8:$(PICTURE_$(OUTLINE))
+	convert $< -resize $(PICTURE_WIDTH_$(LEVEL))x -colors 16 PNG8:$(PICTURE_$(LEVEL))
 
 # Reference model's own tests
 model:

@@ -15,6 +15,8 @@ released pins (level `niltava_me_fast`), is a drop-in for the released unit.
 
 ![niltava_me_compact, routed, at half the scale](doc/images/layout_compact.png)
 
+![niltava_me_fast, routed, at half the width](doc/images/layout_fast.png)
+
 **Release 1.1** is commit 168e4ac, the released outline. Its leakage-recovered database is **signed off**:
 in run release_1_1, one `make signoff RECOVERED_SIGNOFF_ARGS=--release` from a clean checkout built both
 databases from the RTL and ended SIGNOFF PASS for the closed database (29 checks passed) and for the
