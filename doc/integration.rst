@@ -401,24 +401,24 @@ supply pins are the released ones.
    * - Figure
      - Value
      - Source
-   * - Static IR drop, closed database (nominal phase)
+   * - Static IR drop at the nominal phase (the released feed points)
      - 1.39% on VDD, 1.68% on VSS (11.8 mV at (114.7, 167.9) um), margins 0.61 and 0.32 points
-     - fast_closed_ir, fast_closed
+     - fast_recovered (fast_closed the same)
    * - ``clk`` insertion at SS, TT, FF
      - 292, 228, 194 ps
      - clock-tree script after fast_closed (the recovery leaves the tree alone)
    * - ``clk`` skew at SS, TT, FF
      - 38, 29, 24 ps
      - clock-tree script after fast_closed
-   * - Setup at SS, hold at FF, closed database
-     - +16.4 ps, +8.9 ps
-     - fast_closed
-   * - Power at the workload, closed database
-     - 74.9 mW (43.6 mW of it on the seven SRAMs, 8.0 mW on the clock network)
-     - fast_closed
-   * - Leakage at TT, closed database (recovered goal at most 1.142 mW)
-     - 1.158 mW
-     - fast_closed
+   * - Setup at SS, hold at FF, recovered database
+     - +3.9 ps on internal paths, +27.1 ps on port paths, +8.9 ps (closed +16.4 ps, +26.8 ps, +8.9 ps)
+     - fast_recovered, fast_closed
+   * - Power at the workload, recovered database
+     - 74.6 mW (43.6 mW of it on the seven SRAMs, 8.0 mW on the clock network; closed 74.9 mW)
+     - fast_recovered, fast_closed
+   * - Leakage at TT, recovered database (goal at most 1.142 mW)
+     - 1.081 mW (closed 1.158 mW)
+     - fast_recovered, fast_closed
    * - Vt census, recovered layout (SLVT at most 35%, RVT at least 30%)
      - RVT 69.4%, LVT 23.3%, SLVT 7.3% of 127,821 cells by the flow's census (closed 56.9%, 28.8%, 14.3% by vt_census)
      - recovery of commit 5139264, vt_census after fast_closed

@@ -346,12 +346,12 @@ release commit and compared each sign-off figure with the rows that compact_clos
      - `fast <fast.rst>`__
    * - fast_recovered
      - 9faa127 (port paths held)
-     - recovered GDS, whole sign-off with --record
-     - see runs/fast.rst
-     - see runs/fast.rst
-     - see runs/fast.rst
+     - recovered GDS, whole sign-off with --record, SIGNOFF PASS
+     - +3.9 internal, +27.1 ports (sign-off, SS)
+     - 0
+     - +8.9 (sign-off, FF)
      - not changed
-     - see runs/fast.rst
+     - 0 in the drawn windows
      - 127,821
      - 20,457.9
      - `fast <fast.rst>`__

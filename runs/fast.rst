@@ -298,8 +298,17 @@ Two more DRC draws of the closed layout of e291dd7 (fast_drc_seed2 and fast_drc_
 Recovered sign-off
 ------------------
 
-Run fast_recovered (``signoff run signoff/niltava_me_fast_recovered.toml -j 7 --record`` at commit 9faa127, on all 15 cores, started
-at 23:57 UTC) had not ended when this record was committed; its verdict is not recorded here.
+Run fast_recovered (``signoff run signoff/niltava_me_fast_recovered.toml -j 7 --record`` at commit 9faa127, on all 15 cores, from
+23:57 to 00:38 UTC) ended::
+
+    SIGNOFF PASS niltava_me_fast_recovered: 30 passed; not applicable: antenna, levels, faults, record
+
+and wrote its 18 figures to ``runs/signoff.csv``. It ran with ``--record``, which sign-off refuses together with ``--release``, so
+the release bars have not been applied to this database yet. Its figures: setup +3.9 ps at SS on internal paths
+(``u_seq.current[150]`` to ``u_affine.rate[14]``), +27.1 ps on the worst port path (``refill_data[122]`` into the refill skid), hold +8.9
+ps at FF; IR 1.39% on VDD and 1.68% on VSS, as on the closed layout; 74.6 mW at the workload; leakage 1.0813 mW at TT against the goal
+of 1.142 mW (closed 1.158 mW); frozen 20 of 20 against the fast closed DEF; rebuilt 3 of 3 (the views of 9faa127 equal those built);
+port registers within 18.0 ps of the mean, clock-pin slew 34.6 ps at TT; mutants 28 of 30 and 20 of 20.
 
 Noticed and left alone
 ----------------------

@@ -34,7 +34,7 @@ Compact outline).
 
 **Release 1.3**, which adds the fast grade, is not released yet. Both fast databases are built by
 `make signoff` and passed sign-off in runs of their own: SIGNOFF PASS for `niltava_me_fast` (run
-fast_closed, commit e291dd7) and `niltava_me_fast_recovered` (commit 9faa127) is in sign-off (run fast_recovered), with no verdict recorded here yet. The whole `make signoff` of all six databases from a
+fast_closed, commit e291dd7) and SIGNOFF PASS for `niltava_me_fast_recovered` (run fast_recovered, commit 9faa127, 30 checks passed, run with `--record` and so without the release bars). The whole `make signoff` of all six databases from a
 clean checkout at a release commit has not been run, so no release 1.3 commit is named and the fast grade is
 not signed off as a release. The fast abstract equals the released one in its size and every pin
 (`make GRADE=fast lef_compare`).
@@ -48,25 +48,25 @@ project's checks after them, unless another run is named. Run release_1_2 (commi
 databases and gave the same figures: its record check passed against the rows that these runs wrote, and its
 project checks printed the same lines. `runs/release_1_1.rst`, `runs/release_1_2.rst`, `runs/closure.rst` and
 `runs/compact.rst` hold the report lines. The fast column comes from runs fast_closed (commit e291dd7) and
-fast_recovered (commit 9faa127, no verdict yet), and the project's checks after them (`runs/fast.rst`); no release run has
+fast_recovered (commit 9faa127), and the project's checks after them (`runs/fast.rst`); no release run has
 rebuilt the fast databases yet. Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Released (`niltava_me_recovered`) | Compact (`niltava_me_compact_recovered`) | Fast (`niltava_me_fast_recovered`) |
 |---|---|---|---| --- |
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV) | 889 ps (fast grade 833 ps) | worst slack +2.4 ps in func and shift (closed layout +25.1 ps), release_1_1 | +2.3 ps (closed layout +20.4 ps), compact_recovered | 833 ps: recovered database not judged yet (closed layout +16.4 ps on internal paths, +26.8 ps on the worst port path), fast_recovered, fast_closed |
-| Hold at FF (and every corner) | 0 ps | +10.0 ps at FF, +15.7 ps at TT, +27.0 ps at SS, release_1_1 | +10.0 ps at FF, +16.6 ps at TT, +27.6 ps at SS, compact_recovered | not judged yet, fast_recovered (closed +8.9 ps at FF) |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV) | 889 ps (fast grade 833 ps) | worst slack +2.4 ps in func and shift (closed layout +25.1 ps), release_1_1 | +2.3 ps (closed layout +20.4 ps), compact_recovered | 833 ps: +3.9 ps on internal paths, +27.1 ps on the worst port path (closed layout +16.4 ps and +26.8 ps), fast_recovered, fast_closed |
+| Hold at FF (and every corner) | 0 ps | +10.0 ps at FF, +15.7 ps at TT, +27.0 ps at SS, release_1_1 | +10.0 ps at FF, +16.6 ps at TT, +27.6 ps at SS, compact_recovered | +8.9 ps at FF, fast_recovered (closed the same) |
 | Register clock, scan shift | 4.0 ns async, 10 ns | met in func and shift at SS, TT and FF, release_1_1 | the same, compact_recovered | the same, fast_closed and fast_recovered |
 | Uncertainty setup, hold | 27 ps, 8 ps | in the SDC of both modes; sdc check passes, release_1_1 | the same SDC; sdc check passes, compact_recovered | the same SDC with clk at 833 ps (CORE_PERIOD_PS); sdc check passes, fast_closed |
 | Port budgets (refill, cmd/src, res, reg) | 480, 355, 400, 2000 ps | sdc and clocks checks pass; the views leave +63.4 ps of setup at SS and +19.0 ps of hold at FF on the tightest interface (make port_timing, views of 08ba64f) | sdc and clocks checks pass, port registers within 31.9 ps of the mean (limit 44.5); the views leave +43.1 ps and +16.5 ps (make port_timing, views of 3c11a18) | sdc and clocks checks pass, port registers within 18.0 ps of the mean (limit 41.7), fast_closed; the views leave +51.9 ps of setup at SS (refill) and +14.5 ps of hold at FF (register port) (make port_timing GRADE=fast, views of 9faa127) |
 | Clock insertion, skew (clk) | 350 ps, 80 ps | 302, 237, 203 ps and 40, 30, 26 ps at SS, TT, FF (clock-tree script after release_1_1) | 289, 227, 196 ps and 49, 41, 40 ps (clock-tree script after compact_recovered) | 292, 228, 194 ps and 38, 29, 24 ps at SS, TT, FF (clock-tree script after fast_closed) |
 | Clock-pin slew at TT | 60 ps | 37.4 ps, release_1_1 | 59.0 ps at one command skid register, compact_recovered | 34.6 ps, fast_closed |
 | Vt mix | SLVT at most 35%, RVT at least 30% | RVT 74.9%, LVT 19.3%, SLVT 5.8% of 123,762 cells (vt_census after release_1_1) | RVT 74.2%, LVT 20.0%, SLVT 5.9% of 124,304 cells (closed layout 62.5%, 25.3%, 12.2%), vt_census after compact_recovered | RVT 69.4%, LVT 23.3%, SLVT 7.3% of 127,821 cells by the flow's census of the recovered layout (closed 56.9%, 28.8%, 14.3%, vt_census after fast_closed) |
-| Leakage at TT | at most the goal set from the closed database | 1.061 mW, goal 1.123 mW (closed 1.148 mW), release_1_1 | 1.058 mW, goal 1.108 mW (closed 1.129 mW), compact_recovered | not judged yet; goal 1.142 mW, goal 1.142 mW (closed 1.158 mW), fast_recovered |
-| Static IR drop, nominal M8 phase | 2% per rail | 1.61% on VDD, 1.73% on VSS, 100 feed points a net, release_1_1 | 1.15% on VDD, 1.19% on VSS, 88 and 92 feed points, compact_recovered | recovered database not judged yet; closed 1.39% and 1.68% (fast_closed_ir), with a second set of M5 straps |
+| Leakage at TT | at most the goal set from the closed database | 1.061 mW, goal 1.123 mW (closed 1.148 mW), release_1_1 | 1.058 mW, goal 1.108 mW (closed 1.129 mW), compact_recovered | 1.081 mW, goal 1.142 mW (closed 1.158 mW), fast_recovered |
+| Static IR drop, nominal M8 phase | 2% per rail | 1.61% on VDD, 1.73% on VSS, 100 feed points a net, release_1_1 | 1.15% on VDD, 1.19% on VSS, 88 and 92 feed points, compact_recovered | 1.39% on VDD, 1.68% on VSS, 100 feed points a net, fast_recovered (closed the same), with a second set of M5 straps |
 | Static IR drop, three-strap M8 phase | none; a placement condition | does not arise (four straps at every phase) | 2.17% to 2.29%, over 2% (compact_ir_37, compact_ir_32) | does not arise (released outline) |
-| Power at the workload (TT) | none | 70.9 mW, 42.2 mW of it on the seven SRAMs, release_1_1 | 70.6 mW, compact_recovered | not judged yet mW (closed 74.9 mW), fast_recovered |
+| Power at the workload (TT) | none | 70.9 mW, 42.2 mW of it on the seven SRAMs, release_1_1 | 70.6 mW, compact_recovered | 74.6 mW (closed 74.9 mW), fast_recovered |
 | DRC | no marker | 0 judged markers in 98 of 486 windows; 0 in two more draws (drc_seed2, drc_seed3) | 0 in 80 of 400 windows; 0 in two more draws of the closed layout (compact_drc_seed2, compact_drc_seed3) | 0 judged markers in 98 of 486 windows, fast_closed; 0 in two more draws (fast_drc_seed2, fast_drc_seed3) |
-| Frozen since the closed layout | no change | ports, logic, placement, pins, outline, clock tree and every wire on M1 to M7 unchanged, release_1_1 | the same, against the compact closed DEF, compact_recovered | not judged yet (fast_recovered) |
+| Frozen since the closed layout | no change | ports, logic, placement, pins, outline, clock tree and every wire on M1 to M7 unchanged, release_1_1 | the same, against the compact closed DEF, compact_recovered | ports, logic, placement, pins, outline, clock tree and every wire on M1 to M7 unchanged since the fast closed DEF (20 of 20), fast_recovered |
 | Outline and utilisation | released: 1.6:1, 53%, die at most 45,910 um2; compact: 1.6:1, at least 65%, die at most 37,530 um2 | die 269.46 x 170.37 um (45,908 um2), 52.9% at the floorplan, release_1_1 | die 243.81 x 153.90 um (37,522 um2), 65.04% at the floorplan, aspect 1.603, compact_recovered | the released die, 269.46 x 170.37 um (45,908 um2), 53.5% at the floorplan; pins equal to the released abstract (lef_compare) |
 | Size | about 50,000 cells | 109,769 synthesised cells at C = 12 (114,262 at C = 16), release_1_1 | the same netlist | 113,065 synthesised cells for 833 ps, fast_closed |
 | CU cycles from start | 8192/C + 1500 = 2182 | 1993 (bench workload) | the same RTL | the same RTL |
