@@ -310,6 +310,12 @@ ps at FF; IR 1.39% on VDD and 1.68% on VSS, as on the closed layout; 74.6 mW at 
 of 1.142 mW (closed 1.158 mW); frozen 20 of 20 against the fast closed DEF; rebuilt 3 of 3 (the views of 9faa127 equal those built);
 port registers within 18.0 ps of the mean, clock-pin slew 34.6 ps at TT; mutants 28 of 30 and 20 of 20.
 
+``make GRADE=fast checks_recovered`` then passed every project check on the recovered layout: scan shift through all 16 chains
+(1,853 shift cycles), the four-state run on the RTL and the netlist, the clock-gate rules on both, the clock tree (clk insertion 292,
+228 and 194 ps and skew 38, 29 and 24 ps at SS, TT and FF, as on the closed layout), the Vt census (RVT 69.4%, LVT 23.3%, SLVT 7.3% of
+127,821 cells) and utilisation (53.52% at the floorplan). ``make GRADE=fast checks`` had passed the same on the closed layout (RVT
+56.9%, LVT 28.8%, SLVT 14.3%).
+
 Noticed and left alone
 ----------------------
 

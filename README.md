@@ -58,9 +58,9 @@ rebuilt the fast databases yet. Paths through the SRAMs rest on their typical-on
 | Register clock, scan shift | 4.0 ns async, 10 ns | met in func and shift at SS, TT and FF, release_1_1 | the same, compact_recovered | the same, fast_closed and fast_recovered |
 | Uncertainty setup, hold | 27 ps, 8 ps | in the SDC of both modes; sdc check passes, release_1_1 | the same SDC; sdc check passes, compact_recovered | the same SDC with clk at 833 ps (CORE_PERIOD_PS); sdc check passes, fast_closed |
 | Port budgets (refill, cmd/src, res, reg) | 480, 355, 400, 2000 ps | sdc and clocks checks pass; the views leave +63.4 ps of setup at SS and +19.0 ps of hold at FF on the tightest interface (make port_timing, views of 08ba64f) | sdc and clocks checks pass, port registers within 31.9 ps of the mean (limit 44.5); the views leave +43.1 ps and +16.5 ps (make port_timing, views of 3c11a18) | sdc and clocks checks pass, port registers within 18.0 ps of the mean (limit 41.7), fast_closed; the views leave +51.9 ps of setup at SS (refill) and +14.5 ps of hold at FF (register port) (make port_timing GRADE=fast, views of 9faa127) |
-| Clock insertion, skew (clk) | 350 ps, 80 ps | 302, 237, 203 ps and 40, 30, 26 ps at SS, TT, FF (clock-tree script after release_1_1) | 289, 227, 196 ps and 49, 41, 40 ps (clock-tree script after compact_recovered) | 292, 228, 194 ps and 38, 29, 24 ps at SS, TT, FF (clock-tree script after fast_closed) |
+| Clock insertion, skew (clk) | 350 ps, 80 ps | 302, 237, 203 ps and 40, 30, 26 ps at SS, TT, FF (clock-tree script after release_1_1) | 289, 227, 196 ps and 49, 41, 40 ps (clock-tree script after compact_recovered) | 292, 228, 194 ps and 38, 29, 24 ps at SS, TT, FF (clock-tree script after fast_closed and fast_recovered) |
 | Clock-pin slew at TT | 60 ps | 37.4 ps, release_1_1 | 59.0 ps at one command skid register, compact_recovered | 34.6 ps, fast_closed |
-| Vt mix | SLVT at most 35%, RVT at least 30% | RVT 74.9%, LVT 19.3%, SLVT 5.8% of 123,762 cells (vt_census after release_1_1) | RVT 74.2%, LVT 20.0%, SLVT 5.9% of 124,304 cells (closed layout 62.5%, 25.3%, 12.2%), vt_census after compact_recovered | RVT 69.4%, LVT 23.3%, SLVT 7.3% of 127,821 cells by the flow's census of the recovered layout (closed 56.9%, 28.8%, 14.3%, vt_census after fast_closed) |
+| Vt mix | SLVT at most 35%, RVT at least 30% | RVT 74.9%, LVT 19.3%, SLVT 5.8% of 123,762 cells (vt_census after release_1_1) | RVT 74.2%, LVT 20.0%, SLVT 5.9% of 124,304 cells (closed layout 62.5%, 25.3%, 12.2%), vt_census after compact_recovered | RVT 69.4%, LVT 23.3%, SLVT 7.3% of 127,821 cells (closed 56.9%, 28.8%, 14.3%), vt_census after fast_recovered and fast_closed |
 | Leakage at TT | at most the goal set from the closed database | 1.061 mW, goal 1.123 mW (closed 1.148 mW), release_1_1 | 1.058 mW, goal 1.108 mW (closed 1.129 mW), compact_recovered | 1.081 mW, goal 1.142 mW (closed 1.158 mW), fast_recovered |
 | Static IR drop, nominal M8 phase | 2% per rail | 1.61% on VDD, 1.73% on VSS, 100 feed points a net, release_1_1 | 1.15% on VDD, 1.19% on VSS, 88 and 92 feed points, compact_recovered | 1.39% on VDD, 1.68% on VSS, 100 feed points a net, fast_recovered (closed the same), with a second set of M5 straps |
 | Static IR drop, three-strap M8 phase | none; a placement condition | does not arise (four straps at every phase) | 2.17% to 2.29%, over 2% (compact_ir_37, compact_ir_32) | does not arise (released outline) |
