@@ -181,11 +181,15 @@ equiv: $(BUILD)/3_place.odb
 
 # Sign-off of record, for each level family in SIGNOFF_LEVELS (released, compact, fast): the closed layout to GDS, its
 # leakage recovery and hand-off views, the sign-off command on both databases, then the project's own checks on both
-# layouts; and the formal proof of the RTL. The families' flows run side by side on cores of their own, and so do
-# their sign-offs. SIGNOFF_ARGS and RECOVERED_SIGNOFF_ARGS pass options such as --record or --release to the sign-off
-# command. make signoff SIGNOFF_LEVELS=fast builds and signs off the fast grade alone.
+# layouts; and the formal proof of the RTL. The families' flows run side by side on cores of their own. Each sign-off
+# run holds up to 13 GB (seen at 30 minutes into a recovered run), and three side by side with their timing runs
+# overran this machine's 47 GB and 16 GB of swap, so SIGNOFF_RUNS sign-off runs go at a time, in the order closed
+# then recovered. The project's checks follow, the families side by side. SIGNOFF_ARGS and RECOVERED_SIGNOFF_ARGS pass
+# options such as --record or --release to the sign-off command. make signoff SIGNOFF_LEVELS=fast builds and signs
+# off the fast grade alone; make signoff_level does the same for the level of OUTLINE and GRADE.
 RECOVERED_SIGNOFF_CONFIG := signoff/$(LEVEL)_recovered.toml
 SIGNOFF_LEVELS ?= released compact fast
+SIGNOFF_RUNS ?= 2
 FAMILIES := released compact fast
 FAMILY_released := OUTLINE=released GRADE=base
 FAMILY_compact := OUTLINE=compact GRADE=base
@@ -201,14 +205,18 @@ $(BUILD)/design.json: design.json scripts/level_design.py
 	python3 scripts/level_design.py $< clk $(CORE_PERIOD_PS) > $@.new
 	@mv $@.new $@
 
-.PHONY: signoff signoff_level design_description $(addprefix layout_,$(FAMILIES)) $(addprefix signoff_,$(FAMILIES))
+FAMILY_TARGETS := layout closed recovered checks
+.PHONY: signoff signoff_level signoff_closed signoff_recovered level_checks design_description \
+	$(foreach t,$(FAMILY_TARGETS),$(addprefix $(t)_,$(FAMILIES)))
 design_description: $(LEVEL_DESIGN)
 
 signoff:
 	$(MAKE) synth
 	status=0; \
 	$(MAKE) -k -j 3 $(addprefix layout_,$(SIGNOFF_LEVELS)) || status=1; \
-	$(MAKE) -k -j 3 $(addprefix signoff_,$(SIGNOFF_LEVELS)) || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_RUNS) $(addprefix closed_,$(SIGNOFF_LEVELS)) $(addprefix recovered_,$(SIGNOFF_LEVELS)) \
+		|| status=1; \
+	$(MAKE) -k -j 3 $(addprefix checks_,$(SIGNOFF_LEVELS)) || status=1; \
 	$(MAKE) formal || status=1; \
 	exit $$status
 
@@ -216,16 +224,33 @@ signoff:
 $(addprefix layout_,$(FAMILIES)): layout_%:
 	$(MAKE) $(FAMILY_$*) CPUS=$(FAMILY_CPUS_$*) final recover handoff design_description
 
-$(addprefix signoff_,$(FAMILIES)): signoff_%:
-	$(MAKE) $(FAMILY_$*) CPUS=$(FAMILY_CPUS_$*) signoff_level
+$(addprefix closed_,$(FAMILIES)): closed_%:
+	$(MAKE) $(FAMILY_$*) CPUS=$(FAMILY_CPUS_$*) signoff_closed
 
-signoff_level: final recover handoff design_description
+$(addprefix recovered_,$(FAMILIES)): recovered_%:
+	$(MAKE) $(FAMILY_$*) CPUS=$(FAMILY_CPUS_$*) signoff_recovered
+
+$(addprefix checks_,$(FAMILIES)): checks_%:
+	$(MAKE) $(FAMILY_$*) CPUS=$(FAMILY_CPUS_$*) level_checks
+
+signoff_closed: final recover handoff design_description
+	signoff run -j 4 $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG)
+
+signoff_recovered: final recover handoff design_description
+	signoff run -j 4 $(RECOVERED_SIGNOFF_ARGS) $(RECOVERED_SIGNOFF_CONFIG)
+
+level_checks: final recover handoff
 	status=0; \
-	signoff run -j 4 $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) || status=1; \
-	signoff run -j 4 $(RECOVERED_SIGNOFF_ARGS) $(RECOVERED_SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks_recovered || status=1; \
 	$(if $(filter fast,$(GRADE)),$(MAKE) lef_compare || status=1;) \
+	exit $$status
+
+signoff_level:
+	status=0; \
+	$(MAKE) signoff_closed || status=1; \
+	$(MAKE) signoff_recovered || status=1; \
+	$(MAKE) level_checks || status=1; \
 	exit $$status
 
 # Static IR drop with the encoder's M8 straps at another phase: make ir_phase IR_FIRST_Y=37. The configuration is

@@ -156,7 +156,8 @@ outline, `build/niltava_me_fast/` with its own synthesis for 833 ps; the period 
 which only that grade sets. `make GRADE=fast lef_compare` compares its abstract with the released one. `make` builds the closed layout to GDS (`make final`),
 its leakage recovery on the routed database (`make recover`) and the hand-off views with their read-back
 (`make handoff`). `make signoff` does that for the three level families side by side, runs the whole sign-off
-of all six databases (the families side by side) and then the project's own checks on all six layouts
+of all six databases, `SIGNOFF_RUNS` (2) at a time since each sign-off run takes up to 13 GB, and then the
+project's own checks on all six layouts, the families side by side
 (`make checks` and `make checks_recovered`: scan shift through every chain, a four-state run with no unknown
 control output after reset, the clock-gate rules on the RTL and the netlist, clock insertion and skew at SS,
 TT and FF from the sign-off SPEFs of that layout, the Vt census and utilisation), and the formal proof of the
