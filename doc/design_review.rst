@@ -393,5 +393,5 @@ at other M8 phases) are described in the run record "Compact closure".
        settings ask for them. A fast RTL change would be a patch in ``eco/`` applied to a copy for the fast level only; the RTL stays
        untouched.
      - cmp of the released and compact DEFs of a rebuild against those of release 1.2.
-     - passes at commit adf1cc0 (all four DEFs equal to a rebuild of facddb1) and for the released outline at the state of commit
-       752700d; planned at the release commit
+     - passes at commit adf1cc0 (all four DEFs equal to a rebuild of facddb1), for the released outline at the state of commit
+       752700d, and at the release commit 83b9854: the four DEFs of run release_1_3 equal those of run release_1_2_rebuild

@@ -355,3 +355,37 @@ release commit and compared each sign-off figure with the rows that compact_clos
      - 127,821
      - 20,457.9
      - `fast <fast.rst>`__
+   * - release_1_2_rebuild
+     - facddb1 (release 1.2, released and compact)
+     - closed and recovered GDS of both outlines, ``make recover`` from a clean checkout
+     - not judged
+     - not judged
+     - not judged
+     - not changed
+     - not judged
+     - 123,762 and 124,304
+     - 20,146 and 20,127
+     - `release_1_3 <release_1_3.rst>`__
+   * - release_1_3_1
+     - 8ce098c (all six databases)
+     - GDS of all six; three of the six sign-offs killed for lack of memory, run stopped
+     - not judged
+     - not judged
+     - not judged
+     - not changed
+     - not judged
+     - as release_1_3
+     - as release_1_3
+     - `release_1_3 <release_1_3.rst>`__
+   * - release_1_3
+     - 83b9854 (all six databases)
+     - GDS, whole ``make signoff`` from a clean checkout, SIGNOFF PASS for all six; its checks stopped when the disk filled, and
+       passed when run again
+     - +25.1 and +2.4 released, +20.4 and +2.3 compact, +16.4 and +3.9 fast (sign-off, SS)
+     - 0
+     - +10.2 and +10.0 released, +10.1 and +10.0 compact, +8.9 and +8.9 fast (sign-off, FF)
+     - not changed
+     - 0 in the drawn windows
+     - 123,762, 124,304 and 127,821
+     - 20,146, 20,127 and 20,458
+     - `release_1_3 <release_1_3.rst>`__

@@ -332,7 +332,8 @@ Noticed and left alone
 - ``make lef_compare`` with the default level compares the released views with the committed released LEF and, with no recovered
   database at hand, builds the whole released flow first; one such run at the state of commit 752700d gave released DEFs equal to
   those of release 1.2 (sha256 ba69cdc7fac579a6... and d437225233b3f6f2...).
-- The released and compact DEFs were compared with a rebuild of release 1.2 at commit adf1cc0 only (all four equal); the commits
-  after it change the floorplan, grid, clock-tree and recovery scripts behind settings that only the fast grade sets, and the cmp at
-  the release commit is still to be run.
-- Release 1.3's whole ``make signoff`` of six databases has not been run, nor ``make -q`` after it.
+- The released and compact DEFs were compared with a rebuild of release 1.2 at commit adf1cc0, and again at the release commit
+  83b9854 in run release_1_3 (all four equal both times; ``runs/release_1_3.rst``).
+- Release 1.3's whole ``make signoff`` of six databases (run release_1_3) gave SIGNOFF PASS on all six and rebuilt the fast DEFs of
+  runs fast_closed and fast_recovered byte for byte; its project checks stopped when the disk filled and passed when run again, and
+  ``make -q`` after it found nothing out of date on any level.

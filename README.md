@@ -32,12 +32,15 @@ passed on all four layouts, and the released DEFs were byte for byte those of a 
 (`runs/release_1_2.rst`). The compact unit must be placed at the nominal M8 phase (integration notes,
 Compact outline).
 
-**Release 1.3**, which adds the fast grade, is not released yet. Both fast databases are built by
-`make signoff` and passed sign-off in runs of their own: SIGNOFF PASS for `niltava_me_fast` (run
-fast_closed, commit e291dd7) and SIGNOFF PASS for `niltava_me_fast_recovered` (run fast_recovered, commit 9faa127, 30 checks passed, run with `--record` and so without the release bars). The whole `make signoff` of all six databases from a
-clean checkout at a release commit has not been run, so no release 1.3 commit is named and the fast grade is
-not signed off as a release. The fast abstract equals the released one in its size and every pin
-(`make GRADE=fast lef_compare`).
+**Release 1.3** is commit 83b9854. It adds the fast grade, and all six databases are **signed off**: in
+run release_1_3, one `make signoff RECOVERED_SIGNOFF_ARGS=--release` from a clean checkout built the three
+level families from the RTL and ended SIGNOFF PASS for `niltava_me`, `niltava_me_compact` and
+`niltava_me_fast` (29 checks passed each) and for `niltava_me_recovered`, `niltava_me_compact_recovered` and
+`niltava_me_fast_recovered` with the release bars (31 each); the released and compact DEFs were byte for byte
+those of a rebuild of release 1.2, and the fast abstract equals the released one in its size and every pin
+(`make GRADE=fast lef_compare`). The disk filled during the project's checks at the end of that run, so
+`make signoff` ended with status 2; the same checks and the formal proof, run again in that checkout, passed
+on all six layouts (`runs/release_1_3.rst`). One uninterrupted `make signoff` at this commit has not been run.
 
 ## Targets and results
 
@@ -48,8 +51,9 @@ project's checks after them, unless another run is named. Run release_1_2 (commi
 databases and gave the same figures: its record check passed against the rows that these runs wrote, and its
 project checks printed the same lines. `runs/release_1_1.rst`, `runs/release_1_2.rst`, `runs/closure.rst` and
 `runs/compact.rst` hold the report lines. The fast column comes from runs fast_closed (commit e291dd7) and
-fast_recovered (commit 9faa127), and the project's checks after them (`runs/fast.rst`); no release run has
-rebuilt the fast databases yet. Paths through the SRAMs rest on their typical-only views and are estimates.
+fast_recovered (commit 9faa127), and the project's checks after them (`runs/fast.rst`); run release_1_3
+(commit 83b9854) rebuilt the same fast DEFs byte for byte and gave the same figures, with its record check
+passing against their rows. Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Released (`niltava_me_recovered`) | Compact (`niltava_me_compact_recovered`) | Fast (`niltava_me_fast_recovered`) |
 |---|---|---|---| --- |
@@ -73,8 +77,8 @@ rebuilt the fast databases yet. Paths through the SRAMs rest on their typical-on
 | Mean result spacing | 2298 cycles | 1678 (bench workload) | the same RTL | the same RTL |
 | Full scan | 16 chains | 15 clk chains of 1,596 or 1,597 flops and 1 reg_clk chain of 68; shift simulation passes through all 16 | the same chains, stitched on the compact placement; shift simulation passes | the same 16 chains, stitched on the fast placement; shift simulation passes through all 16 (checks after fast_closed) |
 | Mutants | 85% and 70% | 28 of 30 and 20 of 20, release_1_1 | 28 of 30 and 20 of 20, compact_recovered | 28 of 30 and 20 of 20, fast_closed |
-| CI time | 20 minutes | 8.5 minutes (508 s) for `.ci/run` in a clean clone of facddb1 on an idle machine, the two outlines side by side (`runs/release_1_2.rst`, section CI) | the same run | 15.1 minutes (905 s) for `.ci/run` with an empty HOME in a clean clone of c8bdf26, all three levels side by side, while a sign-off and two DRC runs shared the machine (run ci_c8bdf26, `runs/fast.rst`) |
-| Whole `make signoff` | none | 2 hours 11 minutes for all four databases, the outlines side by side, release_1_2 (2 hours 4 minutes for the released outline alone, release_1_1) | the same run, release_1_2 | not run yet with the fast grade |
+| CI time | 20 minutes | 8.5 minutes (508 s) for `.ci/run` in a clean clone of facddb1 on an idle machine, the two outlines side by side (`runs/release_1_2.rst`, section CI) | the same run | 9.9 minutes (592 s) for `.ci/run` with an empty HOME in a clean clone of the release commit 83b9854, all three levels side by side (run ci_83b9854, `runs/release_1_3.rst`, section CI; 905 s at c8bdf26 with a sign-off sharing the machine) |
+| Whole `make signoff` | none | 2 hours 11 minutes for all four databases, the outlines side by side, release_1_2 (2 hours 4 minutes for the released outline alone, release_1_1) | the same run, release_1_2 | 3 hours 8 minutes for all six databases, two sign-off runs at a time, to the stop of its checks when the disk filled; the checks again took 7 minutes, release_1_3 |
 
 The cell count is about twice the plan at every C from 12 to 17, because the interpolator and the affine
 unit are about four times their estimates; `runs/trial_synthesis.rst` has the figures. C = 12 is the
@@ -101,7 +105,8 @@ trial that met 833 ps with synthesis alone, the released pins placed from the re
 set of M5 straps for the fast level only after the first layout with the released pins failed 2% on VSS,
 the closed and recovered databases with their sign-offs and records (runs fast_closed and fast_recovered),
 their views under `views/`, the abstract compared with the released one, and the integration notes'
-section (`runs/fast.rst`).
+section (`runs/fast.rst`), and one whole `make signoff` of all six databases from a clean checkout with six
+SIGNOFF PASS verdicts, whose project checks passed when run again after the disk filled (run release_1_3).
 
 **RTL freeze.** The RTL of commit 941a5f6 is frozen. From here an RTL change needs a reason from a report,
 a review or a failing test, named in its commit message.
@@ -117,8 +122,8 @@ outline and found impossible beside the channel blockages (`runs/compact.rst`). 
 2.29%, so the integration notes make the nominal phase a placement condition. Its clock-pin slew is 59.0 ps
 against the limit of 60 ps at one register. The rtl check rests 3,491 of 73,393 compare points on random
 cycles. `runs/release_1_1.rst`, `runs/compact.rst` and `runs/release_1_2.rst` list what else was noticed.
-The fast grade is open as a release: the whole `make signoff` of all six databases from a clean checkout,
-with the cmp of the released and compact DEFs against release 1.2 at that commit, has not been run. Its
+The release run of the fast grade (release_1_3) stopped in the project's checks when the disk filled; they
+passed when run again, and one uninterrupted `make signoff` is still to be run. The fast grade's
 port registers meet their latency windows only in part (registers behind clock gates keep their place),
 and `runs/fast.rst` lists what else was noticed.
 
@@ -163,8 +168,8 @@ control output after reset, the clock-gate rules on the RTL and the netlist, clo
 TT and FF from the sign-off SPEFs of that layout, the Vt census and utilisation), and the formal proof of the
 refill skid (`make formal`). `SIGNOFF_LEVELS=fast` (or `released`, `compact`, or any two) limits it to some
 level families; the default is all three, side by side. After it,
-`make -q final recover handoff` should find nothing out of date on any level (shown for the two outlines in
-release_1_2; not yet run with the fast grade). `make checks_test`,
+`make -q final recover handoff` should find nothing out of date on any level (shown for all three levels in
+release_1_3). `make checks_test`,
 `make formal_test`, `make handoff_test` and `make port_timing_test` show each own check and read-back failing
 on a bad input. `make port_timing` times the views' interfaces against their budgets, `make paths_report`
 lists the worst paths and the hold buffers, `make leakage_target` derives the recovered database's leakage
