@@ -394,4 +394,4 @@ at other M8 phases) are described in the run record "Compact closure".
        untouched.
      - cmp of the released and compact DEFs of a rebuild against those of release 1.2.
      - passes at commit adf1cc0 (all four DEFs equal to a rebuild of facddb1), for the released outline at the state of commit
-       752700d, and at the release commit 83b9854: the four DEFs of run release_1_3 equal those of run release_1_2_rebuild
+       752700d, and at the release commit 83b9854: the four DEFs of runs release_1_3 and release_1_3_2 equal those of run release_1_2_rebuild

@@ -18,7 +18,8 @@ Release 1.2 keeps this database and adds the compact outline of the section Comp
 ``make signoff`` of all four databases from a clean checkout, is recorded in ``runs/release_1_2.rst``.
 Release 1.3 (commit 83b9854) keeps both and adds the 1.2 GHz speed grade of the section 1.2 GHz speed grade below. Its release
 run, one ``make signoff`` of all six databases from a clean checkout with SIGNOFF PASS on each, is recorded in
-``runs/release_1_3.rst``, with the rerun of its project checks after the disk filled.
+``runs/release_1_3.rst``: run release_1_3_2, which ended with exit status 0, and the first run, release_1_3, whose project checks
+were run again after the disk filled.
 
 Outline and pins
 ================
@@ -377,8 +378,8 @@ the same slow corner and with the same budgets, and then leakage-recovered. It i
 pins, same supply straps, the cell name ``niltava_me``. Its recovered database is handed over with the views named
 ``niltava_me_fast*`` (``build/niltava_me_fast_views/``, and under ``views/`` the LEF and the SS and FF Liberty models). A chip uses one
 grade, because both define the cell ``niltava_me``. Figures in this section come from runs fast_closed and fast_recovered (run record
-"Fast closure") and from the views built from the recovered database, as each row names; run release_1_3 rebuilt both databases
-byte for byte at commit 83b9854 and signed off both (SIGNOFF PASS, the recovered one with the release bars).
+"Fast closure") and from the views built from the recovered database, as each row names; runs release_1_3 and release_1_3_2 rebuilt both
+databases byte for byte at commit 83b9854 and signed off both (SIGNOFF PASS, the recovered one with the release bars).
 
 ===========  ===========  ==================  ==========  =======================
 Clock        Port         Mode func           Mode shift  Relation

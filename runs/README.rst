@@ -389,3 +389,15 @@ release commit and compared each sign-off figure with the rows that compact_clos
      - 123,762, 124,304 and 127,821
      - 20,146, 20,127 and 20,458
      - `release_1_3 <release_1_3.rst>`__
+   * - release_1_3_2
+     - 83b9854 (all six databases)
+     - GDS, whole ``make signoff`` from a clean checkout without a stop, exit status 0: SIGNOFF PASS for all six, every project
+       check and the formal proof passed
+     - as release_1_3
+     - 0
+     - as release_1_3
+     - not changed
+     - 0 in the drawn windows
+     - as release_1_3
+     - as release_1_3
+     - `release_1_3 <release_1_3.rst>`__

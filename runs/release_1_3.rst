@@ -6,7 +6,8 @@ outline with the released pins, beside the released and compact levels of releas
 the released and compact closed and recovered databases, whose DEFs are byte for byte those of release 1.2, and the fast closed and
 recovered databases of the run record "Fast closure". This record holds run release_1_3, the whole ``make signoff`` of the three
 level families from a clean checkout, the first attempt at it (run release_1_3_1), which the machine's memory stopped, and the
-comparisons of the DEFs.
+comparisons of the DEFs, and run release_1_3_2, the same command once more at the release commit, which ran through without a
+stop and ended with exit status 0 (section "Run release_1_3_2").
 
 How it was run
 --------------
@@ -37,7 +38,7 @@ the same targets ran again in the same checkout, on the same build folder::
 from 05:18:16 to 05:25:17 UTC, and both ended with exit status 0: every project check passed on all six layouts, ``lef_compare`` passed, and so did
 the formal proof. So this run gives SIGNOFF PASS for all six databases in one clean-checkout
 ``make signoff``, and the project's checks on all six layouts in a second invocation of its last two steps; an uninterrupted run of the
-whole command at this commit, with its exit status 0, has not been made.
+whole command at this commit, with its exit status 0, followed in run release_1_3_2 (below).
 
 Run release_1_3_1, the first attempt, was the same command in a clean clone of commit 8ce098c, whose ``make signoff`` ran the three
 families' sign-offs side by side. It built all six layouts (the same DEFs as run release_1_3), then the kernel killed three of the
@@ -46,6 +47,73 @@ and 01:54 UTC, 8 to 35 minutes after the sign-offs began: niltava_me_compact, ni
 minutes, with four timing runs of about 3 GB each beside it. The run was stopped at 02:04 UTC, and commit 83b9854 made
 ``make signoff`` run ``SIGNOFF_RUNS`` (2) sign-off runs at a time. In run release_1_3 the machine's used memory, sampled each
 minute, peaked at 45.8 GB with 0.35 GB in swap.
+
+Run release_1_3_2: the whole command without a stop
+---------------------------------------------------
+
+Run release_1_3_2 was a second fresh clone of commit 83b9854 beside the locked limits, with an empty ``build/`` link, on the same
+machine with nothing else running, 74 GB free on the disk before the start and one 16 GB swap file. It ran the same commands::
+
+    make signoff RECOVERED_SIGNOFF_ARGS=--release
+    make -q final recover handoff
+    make -q OUTLINE=compact final recover handoff
+    make -q GRADE=fast final recover handoff build/niltava_me_fast/design.json
+
+``make signoff`` ran from 05:53:35 to 09:06:32 UTC on 2026-12-23 (3 hours 13 minutes, 11,577 s) and ended with exit status 0. Its
+log holds, in this order::
+
+    SIGNOFF PASS niltava_me_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS niltava_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS niltava_me_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS niltava_me_recovered: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS niltava_me_compact_recovered: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS niltava_me_fast_recovered: 31 passed; not applicable: antenna, levels, faults
+    lef_compare PASS build/niltava_me_fast_views/niltava_me_fast.lef equals views/niltava_me.lef in the macro's header
+        (SIZE 269.46 BY 170.37 ;) and all 566 pins, 4014 lines compared; OBS not compared
+    refill_skid_proof PASS by k-induction, 4 assertions, 1 s
+
+The three recovered runs had ``--release``. In all six, record passed 20 of 20 against ``runs/signoff.csv`` and mutants passed 2 of 2
+items, with the survivors 3 and 15 as in run release_1_3. The fast recovered run's figures line is that of run release_1_3 (setup
++3.892 ps, hold +8.873 ps, 74.581 mW, period 0.833 ns). The project's checks printed 48 PASS lines on the six layouts and none that
+failed: clock_gates 12, xprop 12, scan_shift 6, clock_tree 6, vt_census 6 and utilization 6, then ``lef_compare`` and the formal proof
+passed. All 180 of the log's sign-off check lines begin with PASS.
+
+``cmp`` found the four released and compact DEFs byte for byte those of run release_1_2_rebuild (sha256 ba69cdc7fac579a6...,
+d437225233b3f6f2..., 9f617ac30fdb7b6c..., ce82e88313a87274...), and the two fast DEFs byte for byte those of runs fast_closed and
+fast_recovered (e7ecaf4f6c5430ba..., df1767a0421fa8cf...). The three ``make -q`` commands each exited 0, and ``git status`` in the
+clone listed no change to a committed file.
+
+.. list-table:: Time of each part of run release_1_3_2, from the file dates of its build folder (minutes; UTC on 2026-12-23)
+   :header-rows: 1
+
+   * - Part
+     - Released
+     - Compact
+     - Fast
+   * - Synthesis, the three layouts, their recovery and views, side by side
+     - 27.0 (05:53:35 to 06:20:38)
+     - (the same)
+     - (the same)
+   * - Sign-off of the closed database, two runs at a time
+     - 56.5 (06:20:38 to 07:17:09)
+     - 51.3 (06:20:38 to 07:11:54)
+     - 55.4 (07:12:18 to 08:07:41)
+   * - Sign-off of the recovered database, with the release bars
+     - 53.1 (07:17:35 to 08:10:40)
+     - 44.9 (08:08:04 to 08:52:56)
+     - 49.6 (08:11:02 to 09:00:39)
+   * - Project checks, ``lef_compare`` and the formal proof
+     - 5.9 (09:00:39 to 09:06:32, the three families side by side)
+     - (the same)
+     - (the same)
+   * - Whole ``make signoff``
+     - 193.0 (05:53:35 to 09:06:32)
+     - (one run)
+     - (one run)
+
+The six sign-offs took 160 minutes, three rounds of two. The machine's used memory, sampled each minute, peaked at 46.2 GB (06:33, during
+the first two sign-offs) with up to 3.5 GB in swap, and the disk's free space, sampled
+likewise, never fell below 42 GB.
 
 The DEFs
 --------
@@ -307,9 +375,11 @@ Noticed and left alone
 
 - ``make signoff`` stopped in its project checks because the disk filled; the sign-offs before it had all passed. The run's build
   folder holds 32 GB (about 3.5 to 4 GB of it for each sign-off run), and the first attempt's folder and a second swap file shared
-  the disk. ``make signoff`` does not check free space before it starts.
+  the disk. ``make signoff`` does not check free space before it starts. Run release_1_3_2, with 74 GB free at its start, kept
+  at least 42 GB free throughout.
 - Two sign-off runs at a time took the machine to 45.8 GB of its 47 GB of memory at the peak; ``SIGNOFF_RUNS=1`` is the setting for
-  a smaller machine, at about twice the time of the sign-off part.
+  a smaller machine, at about twice the time of the sign-off part. In run release_1_3_2 the peak was 46.2 GB with up to 3.5 GB in
+  swap.
 - The fast recovered database keeps +3.9 ps of setup at SS on internal paths and +8.9 ps of hold at FF, as in run fast_recovered;
   the project's target of +10 ps on internal paths is for the closed layout, which has +16.4 ps.
 - Mutant survivors 3 and 15 remain, as in release 1.1; the rtl check rests 3,468 to 3,491 compare points on random cycles.

@@ -40,7 +40,10 @@ level families from the RTL and ended SIGNOFF PASS for `niltava_me`, `niltava_me
 those of a rebuild of release 1.2, and the fast abstract equals the released one in its size and every pin
 (`make GRADE=fast lef_compare`). The disk filled during the project's checks at the end of that run, so
 `make signoff` ended with status 2; the same checks and the formal proof, run again in that checkout, passed
-on all six layouts (`runs/release_1_3.rst`). One uninterrupted `make signoff` at this commit has not been run.
+on all six layouts. Run release_1_3_2, the same command in a second clean checkout of 83b9854, ran through
+without a stop and ended with exit status 0: the same six SIGNOFF PASS verdicts, every project check and the
+formal proof passed, the same DEFs, and `make -q` found nothing out of date on any level
+(`runs/release_1_3.rst`).
 
 ## Targets and results
 
@@ -51,9 +54,9 @@ project's checks after them, unless another run is named. Run release_1_2 (commi
 databases and gave the same figures: its record check passed against the rows that these runs wrote, and its
 project checks printed the same lines. `runs/release_1_1.rst`, `runs/release_1_2.rst`, `runs/closure.rst` and
 `runs/compact.rst` hold the report lines. The fast column comes from runs fast_closed (commit e291dd7) and
-fast_recovered (commit 9faa127), and the project's checks after them (`runs/fast.rst`); run release_1_3
-(commit 83b9854) rebuilt the same fast DEFs byte for byte and gave the same figures, with its record check
-passing against their rows. Paths through the SRAMs rest on their typical-only views and are estimates.
+fast_recovered (commit 9faa127), and the project's checks after them (`runs/fast.rst`); runs release_1_3
+and release_1_3_2 (commit 83b9854) rebuilt the same fast DEFs byte for byte and gave the same figures, with
+their record checks passing against those runs' rows. Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Released (`niltava_me_recovered`) | Compact (`niltava_me_compact_recovered`) | Fast (`niltava_me_fast_recovered`) |
 |---|---|---|---| --- |
@@ -78,7 +81,7 @@ passing against their rows. Paths through the SRAMs rest on their typical-only v
 | Full scan | 16 chains | 15 clk chains of 1,596 or 1,597 flops and 1 reg_clk chain of 68; shift simulation passes through all 16 | the same chains, stitched on the compact placement; shift simulation passes | the same 16 chains, stitched on the fast placement; shift simulation passes through all 16 (checks after fast_closed) |
 | Mutants | 85% and 70% | 28 of 30 and 20 of 20, release_1_1 | 28 of 30 and 20 of 20, compact_recovered | 28 of 30 and 20 of 20, fast_closed |
 | CI time | 20 minutes | 8.5 minutes (508 s) for `.ci/run` in a clean clone of facddb1 on an idle machine, the two outlines side by side (`runs/release_1_2.rst`, section CI) | the same run | 9.9 minutes (592 s) for `.ci/run` with an empty HOME in a clean clone of the release commit 83b9854, all three levels side by side (run ci_83b9854, `runs/release_1_3.rst`, section CI; 905 s at c8bdf26 with a sign-off sharing the machine) |
-| Whole `make signoff` | none | 2 hours 11 minutes for all four databases, the outlines side by side, release_1_2 (2 hours 4 minutes for the released outline alone, release_1_1) | the same run, release_1_2 | 3 hours 8 minutes for all six databases, two sign-off runs at a time, to the stop of its checks when the disk filled; the checks again took 7 minutes, release_1_3 |
+| Whole `make signoff` | none | 2 hours 11 minutes for all four databases, the outlines side by side, release_1_2 (2 hours 4 minutes for the released outline alone, release_1_1) | the same run, release_1_2 | 3 hours 13 minutes (11,577 s) for all six databases, two sign-off runs at a time, exit status 0, release_1_3_2 at 83b9854 (release_1_3: 3 hours 8 minutes to the stop of its checks when the disk filled) |
 
 The cell count is about twice the plan at every C from 12 to 17, because the interpolator and the affine
 unit are about four times their estimates; `runs/trial_synthesis.rst` has the figures. C = 12 is the
@@ -106,7 +109,8 @@ set of M5 straps for the fast level only after the first layout with the release
 the closed and recovered databases with their sign-offs and records (runs fast_closed and fast_recovered),
 their views under `views/`, the abstract compared with the released one, and the integration notes'
 section (`runs/fast.rst`), and one whole `make signoff` of all six databases from a clean checkout with six
-SIGNOFF PASS verdicts, whose project checks passed when run again after the disk filled (run release_1_3).
+SIGNOFF PASS verdicts and every project check passed, without a stop (run release_1_3_2; the first release
+run, release_1_3, stopped in its checks when the disk filled).
 
 **RTL freeze.** The RTL of commit 941a5f6 is frozen. From here an RTL change needs a reason from a report,
 a review or a failing test, named in its commit message.
@@ -122,8 +126,7 @@ outline and found impossible beside the channel blockages (`runs/compact.rst`). 
 2.29%, so the integration notes make the nominal phase a placement condition. Its clock-pin slew is 59.0 ps
 against the limit of 60 ps at one register. The rtl check rests 3,491 of 73,393 compare points on random
 cycles. `runs/release_1_1.rst`, `runs/compact.rst` and `runs/release_1_2.rst` list what else was noticed.
-The release run of the fast grade (release_1_3) stopped in the project's checks when the disk filled; they
-passed when run again, and one uninterrupted `make signoff` is still to be run. The fast grade's
+`make signoff` does not check free disk space before it starts; it needs about 32 GB in `build/`. The fast grade's
 port registers meet their latency windows only in part (registers behind clock gates keep their place),
 and `runs/fast.rst` lists what else was noticed.
 
@@ -169,7 +172,7 @@ TT and FF from the sign-off SPEFs of that layout, the Vt census and utilisation)
 refill skid (`make formal`). `SIGNOFF_LEVELS=fast` (or `released`, `compact`, or any two) limits it to some
 level families; the default is all three, side by side. After it,
 `make -q final recover handoff` should find nothing out of date on any level (shown for all three levels in
-release_1_3). `make checks_test`,
+release_1_3 and release_1_3_2). `make checks_test`,
 `make formal_test`, `make handoff_test` and `make port_timing_test` show each own check and read-back failing
 on a bad input. `make port_timing` times the views' interfaces against their budgets, `make paths_report`
 lists the worst paths and the hold buffers, `make leakage_target` derives the recovered database's leakage
