@@ -1,7 +1,9 @@
 // Subblock MVs and clean-area verdict of one affine control-point set. We derive the MVs of one
 // subblock row (four subblocks) a cycle, turn them into sample positions and check each footprint
 // against the window and our own copy of the band extents, which we keep as two flags per band.
-// The verdict is out eight cycles after start, and the positions stay registered for the interpolator.
+// A set past the spread bound of H.266 8.5.5.9 (fallback mode) gives every subblock the MV at the CU
+// centre (8, 8). The verdict is out eight cycles after start, and the positions stay registered for
+// the interpolator.
 module me_affine_mv (
   input  logic                clk,
   input  logic                rst,
@@ -122,6 +124,37 @@ module me_affine_mv (
   assign diff_x = 19'(v1_x) - 19'(v0_x);
   assign diff_y = 19'(v1_y) - 19'(v0_y);
 
+  // Fallback test of 8.5.5.9 for uni-prediction. With W = 16 both of its products equal
+  // (9 + (|dx + 256| >> 6)) x (9 + (|dy| >> 6)), for dx, dy the control-point differences, and the
+  // set falls back when that exceeds 165. Each factor is taken up to 19, which already exceeds it.
+  logic signed [19:0] spread_x;
+  logic [19:0]        span_x;
+  logic [18:0]        span_y;
+  logic [4:0]         factor_x;
+  logic [4:0]         factor_y;
+  logic               fallback_now;
+  logic               fallback;
+  logic signed [24:0] centre_x;
+  logic signed [24:0] centre_y;
+
+  always_comb begin
+    spread_x = 20'(diff_x) + 20'sd256;
+    span_x = spread_x[19] ? 20'(-spread_x) : 20'(spread_x);
+    span_y = diff_y[18] ? 19'(-diff_y) : 19'(diff_y);
+    factor_x = (span_x >= 20'd640) ? 5'd19 : 5'd9 + 5'(span_x >> 6);
+    factor_y = (span_y >= 19'd640) ? 5'd19 : 5'd9 + 5'(span_y >> 6);
+    fallback_now = 10'(factor_x) * 10'(factor_y) > 10'd165;
+  end
+
+  // The centre MV sums, divided by 16 and plus 4 as the base: (8, 8) takes four subblock steps
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fallback <= fallback_now;
+      centre_x <= (25'(v0_x) <<< 3) + ((25'(diff_x) - 25'(diff_y)) <<< 2) + 25'sd4;
+      centre_y <= (25'(v0_y) <<< 3) + ((25'(diff_y) + 25'(diff_x)) <<< 2) + 25'sd4;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
       base_x <= (25'(v0_x) <<< 3) + 25'(diff_x) - 25'(diff_y) + 25'sd4;
@@ -152,14 +185,14 @@ module me_affine_mv (
 
   always_ff @(posedge clk) begin
     sum_row <= row_count[1:0];
-    sum_x[0] <= base_x;
-    sum_y[0] <= base_y;
-    sum_x[1] <= base_x + step_x;
-    sum_y[1] <= base_y + step_y;
-    sum_x[2] <= base_x + (step_x <<< 1);
-    sum_y[2] <= base_y + (step_y <<< 1);
-    sum_x[3] <= base_x + step3_x;
-    sum_y[3] <= base_y + step3_y;
+    sum_x[0] <= fallback ? centre_x : base_x;
+    sum_y[0] <= fallback ? centre_y : base_y;
+    sum_x[1] <= fallback ? centre_x : base_x + step_x;
+    sum_y[1] <= fallback ? centre_y : base_y + step_y;
+    sum_x[2] <= fallback ? centre_x : base_x + (step_x <<< 1);
+    sum_y[2] <= fallback ? centre_y : base_y + (step_y <<< 1);
+    sum_x[3] <= fallback ? centre_x : base_x + step3_x;
+    sum_y[3] <= fallback ? centre_y : base_y + step3_y;
   end
 
   // Stage 2: rounded MVs, positions and positions relative to the window
