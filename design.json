@@ -66,6 +66,7 @@
       "+test=raster",
       "+test=clamp",
       "+test=affine",
+      "+test=affine +case=affine_fallback",
       "+test=order",
       "+test=config_frac",
       "+test=config_cap",

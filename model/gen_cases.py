@@ -649,6 +649,135 @@ def case_affine(scene):
     return case
 
 
+class own_centre_mvs:
+    """Within this block the model derives every subblock MV at its own centre, without the fallback mode of
+    H.266 8.5.5.9, so that a case can show which of its searches tell the two derivations apart."""
+
+    def __enter__(self):
+        self.saved = nm.subblock_mvs
+        nm.subblock_mvs = lambda cp0, cp1: self.saved(cp0, cp1, fallback=False)
+
+    def __exit__(self, *exception):
+        nm.subblock_mvs = self.saved
+
+
+def fallback_sets(trace):
+    """Evaluation numbers of a search whose control-point set is past the fallback bound."""
+    return [evaluation.number for evaluation in trace.affine.trace if nm.fallback_mode(evaluation.cp0, evaluation.cp1)]
+
+
+def case_affine_fallback(scene):
+    """Control-point sets on both sides of the fallback bound of H.266 8.5.5.9, as first sets and as sets reached
+    by an update, each search with a new window."""
+    case = Case('affine_fallback')
+    picture = scene.picture
+    rng = np.random.default_rng(909)
+    clean = [NO_CLAMP_EXTENT] * 16
+    case.start_segment()
+
+    def beats(search, extents16, source):
+        trace = trial(picture, search, extents16, source)
+        return nm.result_beats(0, trace.translational, trace.affine)
+
+    def differs(search, extents16, source):
+        with own_centre_mvs():
+            own = beats(search, extents16, source)
+        return beats(search, extents16, source) != own
+
+    # The set of the specification's example: cp1 - cp0 = (0, 256), 13 x 13 = 169
+    example = nm.Search(cu_x=1659, cu_y=663, win_x=199, win_y=162, affine_limit=1, refill_mask=0xFF, lambda_=40,
+                        mvp_x=-20, mvp_y=28, start_mv_x=-32, start_mv_y=26, cp0_x=-32, cp0_y=26, cp1_x=-32, cp1_y=282)
+    example_source = scene.current_block(1659, 663, rng)
+    example_index = add_directed(case, picture, example, clean, source=example_source)
+
+    # First sets just past the bound and just below it, at limits 1 to 3
+    past = ((0, 256), (0, -256), (384, 0), (-896, 0), (128, 192))
+    below = ((0, 255), (0, -255), (383, 0), (-895, 0), (128, 191))
+    first = {}
+    for number, difference in enumerate(past + below):
+        limit = 1 + number % 3 if difference in past else 1
+        for attempt in range(100):
+            cu_x = 16 * int(rng.integers(20, 100))
+            cu_y = 16 * int(rng.integers(4, 60))
+            search = natural_search(scene, rng, cu_x, cu_y, int(rng.integers(0, 8)), affine_limit=limit,
+                                    refill_mask=0xFF)
+            # The centre MV near the true motion, so that the set stays inside the window
+            true_x, true_y = scene.motion(cu_x, cu_y)
+            search.cp0_x = true_x - (difference[0] - difference[1]) // 2 + int(rng.integers(-8, 9))
+            search.cp0_y = true_y - (difference[1] + difference[0]) // 2 + int(rng.integers(-8, 9))
+            search.cp1_x = search.cp0_x + difference[0]
+            search.cp1_y = search.cp0_y + difference[1]
+            source = scene.current_block(cu_x, cu_y, rng)
+            affine = trial(picture, search, clean, source).affine
+            if affine.valid and (difference in below or differs(search, clean, source)):
+                break
+        first[difference] = add_directed(case, picture, search, clean, source=source)
+
+    # Sets reached by an update, from random positions, control points and band extents
+    reached = {'into': [], 'out_of': [], 'verdict': []}
+    wanted = {'into': 5, 'out_of': 2, 'verdict': 2}
+    for attempt in range(3000):
+        if all(len(reached[kind]) >= wanted[kind] for kind in wanted):
+            break
+        search = random_search(scene, rng)
+        search.refill_mask = 0xFF
+        search.affine_limit = 3
+        if rng.random() < 0.5:
+            spread = int(rng.integers(150, 300)) * (1 if rng.random() < 0.5 else -1)
+            search.cp1_x = search.cp0_x + int(rng.integers(-40, 41))
+            search.cp1_y = search.cp0_y + spread
+        extents16 = clean if not search.clamp else [search.x0 + int(rng.integers(40, 200)) for _ in range(16)]
+        source = scene.current_block(min(search.cu_x, WIDTH - 16), min(search.cu_y, HEIGHT - 16), rng)
+        trace = trial(picture, search, extents16, source)
+        sets = fallback_sets(trace)
+        if not sets:
+            continue
+        kinds = []
+        if sets[0] > 1:
+            kinds.append('into')
+        if sets[0] == 1 and len(sets) < trace.affine.evaluations:
+            kinds.append('out_of')
+        with own_centre_mvs():
+            own = trial(picture, search, extents16, source)
+        own_reasons = [evaluation.reasons for evaluation in own.affine.trace]
+        if any(evaluation.reasons != own_reasons[evaluation.number - 1]
+               for evaluation in trace.affine.trace if evaluation.number in sets and evaluation.number <= len(own_reasons)):
+            kinds.append('verdict')
+        kinds = [kind for kind in kinds if len(reached[kind]) < wanted[kind]]
+        if kinds and nm.result_beats(0, trace.translational, trace.affine) != \
+                nm.result_beats(0, own.translational, own.affine):
+            index = add_directed(case, picture, search, extents16, source=source)
+            for kind in kinds:
+                reached[kind].append(index)
+
+    case.run()
+    t = case.traces
+    with own_centre_mvs():
+        own_results, _ = nm.Unit(case.control).run(case.cmd, case.src, case.refill)
+
+    def changed(index):
+        return case.results[2 * index:2 * index + 2] != own_results[2 * index:2 * index + 2]
+
+    example_mvs = nm.subblock_mvs((example.cp0_x, example.cp0_y), (example.cp1_x, example.cp1_y))
+    case.require('example set takes MV (-160, 154) for every subblock', set(example_mvs) == {(-160, 154)})
+    case.require('example set is valid and its result changes', t[example_index].affine.valid and changed(example_index))
+    for difference, index in first.items():
+        first_set = t[index].affine.trace[0]
+        side = 'past' if difference in past else 'below'
+        case.require(f'first set {side} the bound, v1 - v0 = {difference}, valid, result '
+                     f'{"changes" if difference in past else "unchanged"}',
+                     nm.fallback_mode(first_set.cp0, first_set.cp1) == (difference in past) and t[index].affine.valid
+                     and changed(index) == (difference in past))
+    case.require('a first set past the bound with three evaluations', any(
+        t[first[d]].affine.evaluations == 3 for d in past))
+    for kind, text in (('into', 'an update reaches a set past the bound'),
+                       ('out_of', 'an update leaves a first set past the bound'),
+                       ('verdict', 'the verdict of a set past the bound differs from per-subblock MVs')):
+        case.require(f'{text}, {wanted[kind]} searches, each result changed',
+                     len(reached[kind]) >= wanted[kind] and all(changed(index) for index in reached[kind]))
+    return case
+
+
 def case_order(scene):
     """Map writes and a swap behind a queued search: the queued search must still use the old map."""
     case = Case('order')
@@ -908,6 +1037,7 @@ CASES = {
     'config_cap': case_config_cap,
     'random': case_random,
     'reset': case_reset,
+    'affine_fallback': case_affine_fallback,
 }
 
 

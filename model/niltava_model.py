@@ -464,17 +464,34 @@ def round_subblock_mv(value):
     return (value + 64 - (1 if value >= 0 else 0)) >> 7
 
 
-def subblock_mvs(cp0, cp1):
-    """4-parameter subblock MVs of H.266 8.5.5.9 for a 16x16 CU, indexed n = 4 sy + sx."""
+def fallback_mode(cp0, cp1):
+    """fallbackModeTriggered of H.266 8.5.5.9 for uni-prediction and a 16x16 CU."""
     d_hor_x = (cp1[0] - cp0[0]) << 3
     d_ver_x = (cp1[1] - cp0[1]) << 3
     d_hor_y = -d_ver_x
     d_ver_y = d_hor_x
+
+    def extent(value):
+        return ((max(0, 4 * value) - min(0, 4 * value)) >> 11) + 9
+
+    bx_wx_h, bx_hx_h = extent(2048 + d_hor_x), extent(d_ver_x)
+    bx_wx_v, bx_hx_v = extent(d_hor_y), extent(2048 + d_ver_y)
+    return not (bx_wx_h * bx_hx_h <= 165 and bx_wx_v * bx_hx_v <= 165)
+
+
+def subblock_mvs(cp0, cp1, fallback=True):
+    """4-parameter subblock MVs of H.266 8.5.5.9 for a 16x16 CU, indexed n = 4 sy + sx. A set in fallback
+    mode gives every subblock the MV at the CU centre (8, 8); fallback=False derives each at its own centre."""
+    d_hor_x = (cp1[0] - cp0[0]) << 3
+    d_ver_x = (cp1[1] - cp0[1]) << 3
+    d_hor_y = -d_ver_x
+    d_ver_y = d_hor_x
+    centre = fallback and fallback_mode(cp0, cp1)
     mvs = []
     for sy in range(4):
         for sx in range(4):
-            xc = 4 * sx + 2
-            yc = 4 * sy + 2
+            xc = 8 if centre else 4 * sx + 2
+            yc = 8 if centre else 4 * sy + 2
             mx = (cp0[0] << 7) + d_hor_x * xc + d_hor_y * yc
             my = (cp0[1] << 7) + d_ver_x * xc + d_ver_y * yc
             mvs.append((clip18(round_subblock_mv(mx)), clip18(round_subblock_mv(my))))

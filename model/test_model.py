@@ -269,6 +269,27 @@ class TestAffine(unittest.TestCase):
         mvs = nm.subblock_mvs(((1 << 17) - 1, 0), ((1 << 17) - 1 + 64, 0))
         self.assertEqual(mvs[15][0], (1 << 17) - 1)
 
+    def test_fallback_bound(self):
+        # Past the bound: (9 + |dx + 256| // 64) x (9 + |dy| // 64) > 165 for the difference (dx, dy) = v1 - v0.
+        for difference in ((0, 256), (0, -256), (384, 0), (-896, 0), (128, 192)):
+            self.assertTrue(nm.fallback_mode((5, -7), (5 + difference[0], -7 + difference[1])), difference)
+        for difference in ((0, 255), (383, 0), (-895, 0), (128, 191), (0, 0), (-256, 639)):
+            self.assertFalse(nm.fallback_mode((5, -7), (5 + difference[0], -7 + difference[1])), difference)
+
+    def test_fallback_bound_closed_form(self):
+        for dx in range(-1200, 700, 7):
+            for dy in range(-800, 800, 11):
+                product = (9 + abs(dx + 256) // 64) * (9 + abs(dy) // 64)
+                self.assertEqual(nm.fallback_mode((0, 0), (dx, dy)), product > 165, (dx, dy))
+
+    def test_fallback_takes_the_centre_mv(self):
+        # cp0 (-32, 26), cp1 (-32, 282): every subblock takes the MV at (8, 8).
+        self.assertEqual(set(nm.subblock_mvs((-32, 26), (-32, 282))), {(-160, 154)})
+        own = nm.subblock_mvs((-32, 26), (-32, 282), fallback=False)
+        self.assertEqual((own[0], own[15]), ((-64, 58), (-256, 250)))
+        # Just below the bound each subblock keeps its own MV.
+        self.assertEqual(len(set(nm.subblock_mvs((-32, 26), (-32, 281)))), 16)
+
     def test_two_by_two_system_in_the_solve(self):
         a = [[4, 2, 0, 0], [2, 3, 0, 0], [0, 0, 1, 0], [0, 0, 0, 1]]
         b = [0, -4, 0, 0]
