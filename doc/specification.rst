@@ -435,11 +435,14 @@ for subblock (sx, sy) with sx, sy = 0 to 3, index n = 4 sy + sx and centre (xc, 
     mx = (v0x << 7) + dHorX * xc + dHorY * yc
     my = (v0y << 7) + dVerX * xc + dVerY * yc
 
-Each of mx and my is rounded as in 8.5.2.14 (rounding process for motion vectors) with rightShift 7, m = (m + 64 - (m >= 0 ? 1 : 0))
->>> 7, and clipped to -2^17 to 2^17 - 1. Halves go toward zero, so 192 gives 1 and -192 gives -1.
+A set past the fallback bound of 8.5.5.9 for uni-prediction, (9 + (|v1x - v0x + 256| >> 6)) x (9 + (|v1y - v0y| >> 6)) > 165
+(both of its products equal this for W = 16), takes (xc, yc) = (8, 8) for every subblock. Each of mx and my is rounded as in
+8.5.2.14 (rounding process for motion vectors) with rightShift 7, m = (m + 64 - (m >= 0 ? 1 : 0)) >>> 7, and clipped to -2^17 to
+2^17 - 1. Halves go toward zero, so 192 gives 1 and -192 gives -1.
 
 Example. v0 = (0, 0) and v1 = (16, 0) describe a zoom in which the top-right corner moves one sample right. dHorX = dVerY = 128,
-so subblock 0 gets mx = my = (256 + 63) >>> 7 = 2 and subblock 15 gets (1,792 + 63) >>> 7 = 14 in both components.
+so subblock 0 gets mx = my = (256 + 63) >>> 7 = 2 and subblock 15 gets (1,792 + 63) >>> 7 = 14 in both components. The set
+v0 = (-32, 26), v1 = (-32, 282) is past the bound (13 x 13 = 169), and all 16 subblocks take (-160, 154).
 
 Subblock prediction and verdict
 -------------------------------
