@@ -125,7 +125,7 @@ mean at SS.
 
 ``reg_clk`` is asynchronous to ``clk``, and the two must be declared asynchronous at the top. Every crossing is a synchronised bit or a
 bus held by a four-phase handshake. The case of a reset during a configuration transfer relies on ``clk`` being much faster than
-``reg_clk`` (the core answers within three ``clk`` cycles, and the register side waits at least four ``reg_clk`` cycles). ``reg_clk``
+``reg_clk`` (the core answers within three ``clk`` cycles, and the register side waits at least two ``reg_clk`` cycles, 8 ns). ``reg_clk``
 must therefore stay well below ``clk``, as it does at 250 MHz against 1.125 GHz.
 
 Port timing

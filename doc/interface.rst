@@ -129,7 +129,7 @@ Ports
      - out
      - 32
      - ``reg_clk``
-     - Read data while ``reg_ack`` is 1, else 0
+     - Read data while ``reg_ack`` answers a read, else 0
    * - ``scan_en``
      - in
      - 1
@@ -467,11 +467,11 @@ Registers sit in the ``reg_clk`` domain at word addresses. Addresses that are no
      - Meaning
    * - [15:0]
      - done
-     - Searches completed since the core reset, wrapping. A search counts once its last result beat has entered the result output
-       register, so the count can be one ahead of the beats taken at the port
+     - Searches completed since the core reset, wrapping. A search counts once its last result beat has entered the result port's
+       two-entry skid buffer, so the count can be one ahead of the beats taken at the port, with both beats of that search still waiting
    * - [16]
      - busy
-     - From the start of a search until its last result beat has entered the result output register
+     - From the start of a search until its last result beat has entered the result port's two-entry skid buffer
    * - [17]
      - configured
      - The core holds a configuration
@@ -507,7 +507,8 @@ starts a new request. Every request is acknowledged unless a reg reset cuts it.
    * - ID, CONTROL, any write, unlisted address
      - 1 in the cycle from edge E1 to edge E2, so the host sees it at E2
    * - STATUS read
-     - 1 for one cycle about 8 to 12 cycles after E0, once the core's snapshot has arrived
+     - 1 in the cycle from edge E5 to edge E6, or one cycle later, once the core's snapshot has arrived, so the host sees it at E6
+       or E7
    * - STATUS read while the core is in reset
      - 1 in the cycle from edge E1 to edge E2, with bits [17:0] at 0
 

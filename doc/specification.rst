@@ -85,8 +85,9 @@ Cycle budget
 ============
 
 A search starts in the first cycle in which both of its command beats, all of its refill beats and all 32 of its source beats have been
-accepted, and the previous search's last result beat has been accepted at the result port. Its length ``cu_cycles`` counts from that
-cycle to the cycle of its own last result beat, both included, and must not exceed 8,192/C + 1,500 cycles, which is 2,182 at C = 12.
+accepted, and the previous search's last result beat has left the cost unit for the result port's skid buffer. Its length ``cu_cycles``
+counts from that cycle to the cycle of its own last result beat, both included, and with ``res_ready`` held at 1 must not exceed
+8,192/C + 1,500 cycles, which is 2,182 at C = 12.
 The phases run in order. The budgets below are the plan's, and the measured column gives the longest phase seen in the workload run
 and the unit testbenches at C = 12.
 
@@ -306,7 +307,9 @@ within 1,024 samples of the CU and the start MV below 16,384 (see the interface 
 With the clamp on, the sample used for reference position (x, y) is window(min(x, F(y) - 1), y), where F(y) is the active map's
 extent of band b(y) for the search's ref_idx. With the clamp off it is window(x, y).
 
-A candidate's footprint is the set of reference rows, and per row the columns xl to xr, that its filter reads with a non-zero tap. The
+A candidate's footprint is the set of reference rows, and per row the columns xl to xr, that the section for its kind of candidate gives
+(Integer search, Fractional search, Subblock prediction and verdict). A fractional candidate counts all eight tap positions, zero taps
+included. The
 candidate is invalid if any footprint row lies outside Y0 to Y0 + 63, or if any used column lies outside X0 to X0 + 127, or if the clamp is
 on and a footprint row has F = 0. A used column is min(x, F - 1) with the clamp and x without it. Because min() is monotonic, the check
 per row is min(xl, F - 1) >= X0 and min(xr, F - 1) <= X0 + 127 with the clamp, and xl >= X0 and xr <= X0 + 127 without it. The same rule
@@ -646,8 +649,8 @@ acknowledge. The core keeps running with its configuration. The register side's 
 ack to read 0 before it writes the holding register again. A transfer cut by the reset is therefore either completed by the core with the
 value that was already held, or never seen by it, and the core never loads a changing bus. After the reset the register side sends the
 reset CONTROL value, which the core applies between searches. The argument relies on ``clk`` being much faster than ``reg_clk``. The
-core follows req within three cycles (under 3 ns), while the register side cannot change the holding register until at least four
-``reg_clk`` cycles (16 ns) after req fell.
+core follows req within three cycles (under 3 ns), while the register side cannot change the holding register until at least two
+``reg_clk`` cycles (8 ns) after req fell.
 
 With both resets at once, each side does what it does alone, and the core ends with the reset CONTROL value.
 
