@@ -255,18 +255,20 @@ signoff_level:
 
 # Static IR drop with the encoder's M8 straps at another phase: make ir_phase IR_FIRST_Y=37. The configuration is
 # the level's own (or IR_CONFIG) with the feed points of that phase, written into the build folder.
+# The fast grade has the released outline's feed points, and so no feed-point file of its own.
 IR_FIRST_Y ?= 20
 IR_CONFIG ?= $(SIGNOFF_CONFIG)
 IR_NAME = $(basename $(notdir $(IR_CONFIG)))_ir_$(IR_FIRST_Y)
 IR_BUILD = build/$(IR_NAME)
+IR_FEED := signoff/$(if $(wildcard signoff/$(LEVEL)_power.toml),$(LEVEL),$(DESIGN))_power.toml
 
 .PHONY: ir_phase
 ir_phase:
 	@mkdir -p $(IR_BUILD)
 	python3 scripts/feed_points.py $(BUILD)/6_final.def $(IR_FIRST_Y) "$(LEVEL): feed points with the first M8 strap at y = $(IR_FIRST_Y) um" \
 		> $(IR_BUILD)/power.toml
-	grep -q '"signoff/$(LEVEL)_power.toml"' $(IR_CONFIG)
-	sed -e 's#"signoff/$(LEVEL)_power.toml"#"$(IR_BUILD)/power.toml"#' -e '1i name = "$(IR_NAME)"' $(IR_CONFIG) > $(IR_BUILD)/config.toml
+	grep -q '"$(IR_FEED)"' $(IR_CONFIG)
+	sed -e 's#"$(IR_FEED)"#"$(IR_BUILD)/power.toml"#' -e '1i name = "$(IR_NAME)"' $(IR_CONFIG) > $(IR_BUILD)/config.toml
 	signoff run -j 2 $(IR_BUILD)/config.toml --only power,ir --out build/signoff/$(IR_NAME)
 
 # The README's small pictures of the final layouts (ImageMagick), the compact one at half the released one's scale and the
