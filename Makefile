@@ -22,8 +22,8 @@ ifneq ($(CORE_PERIOD_PS_$(GRADE)),)
 export CORE_PERIOD_PS := $(CORE_PERIOD_PS_$(GRADE))
 endif
 
-# The fast grade keeps the released abstract's pins, placed from the committed copy
-FLOORPLAN_PINS := $(if $(filter fast,$(GRADE)),views/$(DESIGN).lef)
+# Every level keeps the pins of its committed abstract (the fast grade those of the released one), placed from it
+FLOORPLAN_PINS := views/$(if $(filter compact,$(OUTLINE)),$(DESIGN)_compact,$(DESIGN)).lef
 
 # Settings by stage, and what the compact outline and the fast grade set differently
 SETTINGS_FILES := flow/settings.tcl $(if $(filter compact,$(OUTLINE)),flow/settings_compact.tcl) \

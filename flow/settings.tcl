@@ -23,6 +23,9 @@ set floorplan_source_gap 8.0
 set floorplan_tap_distance 25
 set floorplan_signal_layers M1-M7
 set floorplan_pin_layers {M4 M5}
+# The pins stay those of the hand-off abstract, so that a later synthesis cannot move them: place_pins follows the
+# netlist, and after the subblock-MV fallback change it moved the pins of both outlines.
+set floorplan_pins_from views/niltava_me.lef
 
 # Power grid
 set pdn_rail_width 0.018

@@ -9,8 +9,8 @@ set cts_port_outputs {refill_ready cmd_ready src_ready res_valid res_data[*]}
 set cts_port_delay_buffer BUFx2_ASAP7_75t_SL
 
 # Floorplan
-# The fast unit is a drop-in for the released one, so its pins are those of the released abstract.
-set floorplan_pins_from views/niltava_me.lef
+# The fast unit is a drop-in for the released one, so its pins are those of the released abstract, as the base settings
+# already place them.
 
 # Power grid
 # The first fast closed layout failed the 2% limit on VSS (2.31%) at the top of the channel between window banks 1 and
