@@ -15,7 +15,7 @@ The ports, commands, results and registers are specified in the interface specif
 Units
 =====
 
-The cell counts below come from the first synthesis at C = 12.
+The cell counts below come from the synthesis of the present RTL at C = 12 (``build/niltava_me/reports/synth_units.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -28,49 +28,49 @@ The cell counts below come from the first synthesis at C = 12.
    * - Command and map control
      - ``u_cmd``
      - Decodes commands, queues searches in order, passes map writes and swaps to the fetcher when the ordering rule allows
-     - 1,188
+     - 1,187
    * - Sequencer
      - ``u_seq``
      - Runs the phases and the search pattern, decides candidate validity, orders refill against window reads
-     - 3,350
+     - 3,357
    * - Reference fetcher
      - ``u_fetch``
      - Owns the window banks and the map macros, reads one clamped 32-sample row span a cycle, keeps the 16 band extents of the window
-     - 5,143
+     - 5,280
    * - Source buffer
      - ``u_src``
      - Writes source beats into the source macro and copies a full slot into the 16x16 CU register array
-     - 2,921
+     - 2,920
    * - Integer SAD array
      - ``u_sad``
      - C columns of 16 absolute differences and an adder tree each, one CU row a cycle
-     - 11,309
+     - 11,181
    * - Interpolator
      - ``u_interp``
      - 8-tap predictions for the half and quarter steps, 6-tap predictions of affine 4x4 subblocks
-     - 32,146
+     - 33,008
    * - Affine unit
      - ``u_affine``
      - Subblock MVs and footprint verdict, prediction cost, gradients, 48-bit normal equations, Q16.16 solve and update
-     - 47,391
+     - 48,145
    * - Cost and result
      - ``u_cost``
      - MV bits, cost, best-candidate compare and the result beats
-     - 4,347
+     - 4,379
    * - Register port and crossings
      - ``u_regs``, ``u_cfg_core``
      - Register port on ``reg_clk``, configuration transfer and status snapshot across the clock domains
-     - 151 and 60
+     - 152 and 62
    * - Ports and resets
      - top level
      - Refill and result skid buffers, reset synchronizers and glue
-     - 1,737
+     - 1,734
    * - Total
      -
      -
-     - 109,743
+     - 111,405
 
-The netlist holds 23,984 registers and takes 21,455 um2 with the macros. SRAMs, clock gates and synchronizers are placed behind
+The netlist holds 24,067 registers and takes 21,630 um2 with the macros. SRAMs, clock gates and synchronizers are placed behind
 wrappers (``me_sram_256x64``, ``me_sram_128x64``, ``me_clock_gate``, ``me_sync``, ``me_reset_sync``), and every valid/ready port has a
 two-entry skid buffer (``me_skid``). On the refill port the second entry never fills after a core reset, because the fetcher
 opens the port for exactly the beats that it still expects and always takes a beat that waits. A formal proof shows this
@@ -78,7 +78,7 @@ opens the port for exactly the beats that it still expects and always takes a be
 
 The plan was about 50,000 cells with C = 16. A trial synthesis at C = 16 gave 114,262 cells, because the interpolator and the affine
 unit came out at four and five times the architecture's estimates of 8,000 and 9,000 cells. C moves mainly the SAD array, and the
-requirements accept C from 12 to 20, so we took the smallest. At C = 12 the block has 109,743 cells, which is the nearest to the
+requirements accept C from 12 to 20, so we took the smallest. At C = 12 the block has 111,405 cells, which is the nearest to the
 planned size that the choice of C allows. The RTL supports C = 12 and 16 only (see `Group spans and the choice of C`_).
 
 Cycle budget
@@ -885,10 +885,10 @@ Scan
 
 Full scan runs in 16 chains, stitched by location after the first global placement. A chain holds flops of one clock only, so the
 ``reg_clk`` flops form their own chain, and no chain ends on a synchronizer's first stage. The ``clk`` chains are balanced to within one
-flop, and the ``reg_clk`` chain is no longer than they are. With the 23,984 flops of the synthesis, nearly all on ``clk``, the 15
-``clk`` chains hold about 1,600 each.
+flop, and the ``reg_clk`` chain is no longer than they are. With the 24,067 flops of the present synthesis, nearly all on ``clk``,
+the 15 ``clk`` chains hold 1,599 or 1,600 each.
 
-``scan_en`` reaches 24,016 SE pins of scan flops and 513 SE pins of clock gates. Its buffer tree is built in the clock-tree stage, with
+``scan_en`` reaches 24,067 SE pins of scan flops and 514 SE pins of clock gates. Its buffer tree is built in the clock-tree stage, with
 the other design-rule repairs of that stage, to 20% below each pin's slew limit (256 ps against the 320 ps limit of the SE pins at SS).
 The net is kept untouched until then, so that no repair at placement leaves a tree sized without the margin. The margin covers the step
 from wires estimated in the clock-tree stage to wires extracted after routing, and the difference between our extraction and sign-off's.
