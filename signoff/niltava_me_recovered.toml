@@ -18,12 +18,12 @@ keep = ["ports", "logic", "placement", "pins", "pin_order", "outline", "clock_tr
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
 reason = "leakage recovery swaps cells between the SLVT, LVT and RVT flavours of one footprint on the closed, routed database"
 
-# Leakage at TT, the power corner. The seven macros' 0.902 mW stays. Of the cells' 0.216 mW, those free cells that keep
-# 3 ps of setup slack at SS with every other free cell at RVT can move, which leaves 0.193 mW. Scaled by 1.139, sign-off's
-# figure of the closed database over ours, that gives 1.1220 mW, rounded up to the next uW (make leakage_target).
+# Leakage at TT, the power corner. The seven macros' 0.902 mW stays. Of the cells' 0.224 mW, those free cells that keep
+# 3 ps of setup slack at SS with every other free cell at RVT can move, which leaves 0.204 mW. Scaled by 1.149, sign-off's
+# figure of the closed database (1.1589 mW) over ours, that gives 1.1363 mW, rounded up to the next uW (make leakage_target).
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.123
+max = 1.137
 
 # Hand-off views: the committed copies against those that make handoff builds
 [[rebuilt]]
