@@ -3,20 +3,20 @@ niltava_me,bench_cu_cycles,1993
 niltava_me,bench_cu_interval,1678
 niltava_me,bench_cu_latency,7275
 niltava_me,bench_sad_columns,12
-niltava_me,cell_area_um2,20145.9
+niltava_me,cell_area_um2,20436.1
 niltava_me,core_area_um2,44062.4
 niltava_me,cu_cycle_margin,189.667
 niltava_me,die_area_um2,45907.9
 niltava_me,excepted_endpoints,120
 niltava_me,exceptions,9
-niltava_me,hold_slack_ns,0.010183
+niltava_me,hold_slack_ns,0.009491
 niltava_me,max_delays_ns,14.889
 niltava_me,period_ns,0.889
-niltava_me,power_mw,71.204
-niltava_me,setup_slack_ns,0.025107
-niltava_me,synth_cells,109769
-niltava_me,timed_endpoints,97918
-niltava_me,wire_length_um,771474
+niltava_me,power_mw,71.1999
+niltava_me,setup_slack_ns,0.01774
+niltava_me,synth_cells,111398
+niltava_me,timed_endpoints,98116
+niltava_me,wire_length_um,752611
 niltava_me_compact,bench_cu_cycles,1993
 niltava_me_compact,bench_cu_interval,1678
 niltava_me_compact,bench_cu_latency,7275
@@ -57,25 +57,25 @@ niltava_me_fast,bench_cu_cycles,1993
 niltava_me_fast,bench_cu_interval,1678
 niltava_me_fast,bench_cu_latency,7275
 niltava_me_fast,bench_sad_columns,12
-niltava_me_fast,cell_area_um2,20457.9
+niltava_me_fast,cell_area_um2,20774.3
 niltava_me_fast,core_area_um2,44062.4
 niltava_me_fast,cu_cycle_margin,189.667
 niltava_me_fast,die_area_um2,45907.9
 niltava_me_fast,excepted_endpoints,120
 niltava_me_fast,exceptions,9
-niltava_me_fast,hold_slack_ns,0.008873
+niltava_me_fast,hold_slack_ns,0.008079
 niltava_me_fast,max_delays_ns,14.833
 niltava_me_fast,period_ns,0.833
-niltava_me_fast,power_mw,74.8807
-niltava_me_fast,setup_slack_ns,0.016397
-niltava_me_fast,synth_cells,113058
-niltava_me_fast,timed_endpoints,97918
-niltava_me_fast,wire_length_um,776355
+niltava_me_fast,power_mw,74.4711
+niltava_me_fast,setup_slack_ns,0.018027
+niltava_me_fast,synth_cells,115990
+niltava_me_fast,timed_endpoints,98116
+niltava_me_fast,wire_length_um,772232
 niltava_me_fast_recovered,bench_cu_cycles,1993
 niltava_me_fast_recovered,bench_cu_interval,1678
 niltava_me_fast_recovered,bench_cu_latency,7275
 niltava_me_fast_recovered,bench_sad_columns,12
-niltava_me_fast_recovered,cell_area_um2,20457.9
+niltava_me_fast_recovered,cell_area_um2,20774.3
 niltava_me_fast_recovered,core_area_um2,44062.4
 niltava_me_fast_recovered,cu_cycle_margin,189.667
 niltava_me_fast_recovered,die_area_um2,45907.9
@@ -86,9 +86,9 @@ niltava_me_fast_recovered,max_delays_ns,14.833
 niltava_me_fast_recovered,period_ns,0.833
 niltava_me_fast_recovered,power_mw,74.5813
 niltava_me_fast_recovered,setup_slack_ns,0.003892
-niltava_me_fast_recovered,synth_cells,113058
+niltava_me_fast_recovered,synth_cells,115990
 niltava_me_fast_recovered,timed_endpoints,97918
-niltava_me_fast_recovered,wire_length_um,776355
+niltava_me_fast_recovered,wire_length_um,772232
 niltava_me_recovered,bench_cu_cycles,1993
 niltava_me_recovered,bench_cu_interval,1678
 niltava_me_recovered,bench_cu_latency,7275
