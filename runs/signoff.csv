@@ -93,7 +93,7 @@ niltava_me_recovered,bench_cu_cycles,1993
 niltava_me_recovered,bench_cu_interval,1678
 niltava_me_recovered,bench_cu_latency,7275
 niltava_me_recovered,bench_sad_columns,12
-niltava_me_recovered,cell_area_um2,20145.9
+niltava_me_recovered,cell_area_um2,20436.1
 niltava_me_recovered,core_area_um2,44062.4
 niltava_me_recovered,cu_cycle_margin,189.667
 niltava_me_recovered,die_area_um2,45907.9
@@ -104,6 +104,6 @@ niltava_me_recovered,max_delays_ns,14.889
 niltava_me_recovered,period_ns,0.889
 niltava_me_recovered,power_mw,70.8817
 niltava_me_recovered,setup_slack_ns,0.002379
-niltava_me_recovered,synth_cells,109769
+niltava_me_recovered,synth_cells,111398
 niltava_me_recovered,timed_endpoints,97918
-niltava_me_recovered,wire_length_um,771474
+niltava_me_recovered,wire_length_um,752611
