@@ -21,20 +21,20 @@ niltava_me_compact,bench_cu_cycles,1993
 niltava_me_compact,bench_cu_interval,1678
 niltava_me_compact,bench_cu_latency,7275
 niltava_me_compact,bench_sad_columns,12
-niltava_me_compact,cell_area_um2,20126.7
+niltava_me_compact,cell_area_um2,20255.9
 niltava_me_compact,core_area_um2,35855.2
 niltava_me_compact,cu_cycle_margin,189.667
 niltava_me_compact,die_area_um2,37522.4
 niltava_me_compact,excepted_endpoints,120
 niltava_me_compact,exceptions,9
-niltava_me_compact,hold_slack_ns,0.010102
+niltava_me_compact,hold_slack_ns,0.007348
 niltava_me_compact,max_delays_ns,14.889
 niltava_me_compact,period_ns,0.889
-niltava_me_compact,power_mw,70.8287
-niltava_me_compact,setup_slack_ns,0.020408
-niltava_me_compact,synth_cells,109769
-niltava_me_compact,timed_endpoints,97918
-niltava_me_compact,wire_length_um,735978
+niltava_me_compact,power_mw,70.4643
+niltava_me_compact,setup_slack_ns,0.02053
+niltava_me_compact,synth_cells,111398
+niltava_me_compact,timed_endpoints,98116
+niltava_me_compact,wire_length_um,710912
 niltava_me_compact_recovered,bench_cu_cycles,1993
 niltava_me_compact_recovered,bench_cu_interval,1678
 niltava_me_compact_recovered,bench_cu_latency,7275

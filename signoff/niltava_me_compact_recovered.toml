@@ -19,12 +19,12 @@ layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6"
 reason = "leakage recovery swaps cells between the SLVT, LVT and RVT flavours of one footprint on the closed, routed database"
 
 # Leakage at TT, the power corner, derived from the compact closed database. The seven macros' 0.902 mW stays. Of the
-# cells' 0.202 mW, those free cells that keep 3 ps of setup slack at SS with every other free cell at RVT can move,
-# which leaves 0.182 mW. Scaled by 1.124, sign-off's figure of the compact closed database over ours, that gives
-# 1.1074 mW, rounded up to the next uW (make leakage_target OUTLINE=compact).
+# cells' 0.189 mW, those free cells that keep 3 ps of setup slack at SS with every other free cell at RVT can move,
+# which leaves 0.174 mW. Scaled by 1.150, sign-off's figure of the compact closed database (1.1199 mW) over ours, that
+# gives 1.1026 mW, rounded up to the next uW (make leakage_target OUTLINE=compact).
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.108
+max = 1.103
 
 # Hand-off views: the committed copies against those that make handoff builds
 [[rebuilt]]
