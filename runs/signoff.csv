@@ -39,7 +39,7 @@ niltava_me_compact_recovered,bench_cu_cycles,1993
 niltava_me_compact_recovered,bench_cu_interval,1678
 niltava_me_compact_recovered,bench_cu_latency,7275
 niltava_me_compact_recovered,bench_sad_columns,12
-niltava_me_compact_recovered,cell_area_um2,20126.7
+niltava_me_compact_recovered,cell_area_um2,20255.9
 niltava_me_compact_recovered,core_area_um2,35855.2
 niltava_me_compact_recovered,cu_cycle_margin,189.667
 niltava_me_compact_recovered,die_area_um2,37522.4
@@ -50,9 +50,9 @@ niltava_me_compact_recovered,max_delays_ns,14.889
 niltava_me_compact_recovered,period_ns,0.889
 niltava_me_compact_recovered,power_mw,70.5544
 niltava_me_compact_recovered,setup_slack_ns,0.002318
-niltava_me_compact_recovered,synth_cells,109769
+niltava_me_compact_recovered,synth_cells,111398
 niltava_me_compact_recovered,timed_endpoints,97918
-niltava_me_compact_recovered,wire_length_um,735978
+niltava_me_compact_recovered,wire_length_um,710912
 niltava_me_fast,bench_cu_cycles,1993
 niltava_me_fast,bench_cu_interval,1678
 niltava_me_fast,bench_cu_latency,7275
