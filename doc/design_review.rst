@@ -10,10 +10,13 @@ are fixed in the clock-tree and routing stages. Findings 21 to 26 came from read
 hand-off: three mutants that the testbench did not catch, a rise of the static IR drop, and two faults of the build scripts.
 Findings 27 to 34 came from the review of the plan for the compact derivative, by a reviewer who had no part in it, and are fixed in
 the specification's section on the compact outline. Findings 35 to 38 came from the review of the plan for the 1.2 GHz speed grade, by
-a reviewer who had no part in it, and are fixed in the specification's section on that grade.
+a reviewer who had no part in it, and are fixed in the specification's section on that grade. Findings 39 to 43 came from the review
+of the plan for ECO 1 (SRAM clock gating on the released recovered database, level ``niltava_me_eco1``), by a reviewer who had no part
+in it. ECO 1 has not been made yet, so their tests and runs are planned.
 
 A status of "passes" means that every check in that row has run on this design and passed. The bench runs pass in Verilator at C = 12
-and C = 16, the RTL assertions are active in every bench run, all 51 unit tests of the reference model pass, and the case generator's
+(at C = 16 they were run on the RTL before the subblock-MV fallback of commit 8b3264c, and not since), the RTL assertions are active in
+every bench run, all 54 unit tests of the reference model pass, and the case generator's
 condition checks pass for every case. "Planned" means that a check in the row is later work and has not run. Run closure is the
 whole sign-off of the closed layout from a clean checkout of commit acd76ef, and run release_1_1 the whole ``make signoff`` of both
 databases from a clean checkout of commit 168e4ac. The compact runs (compact_trial, compact_closed, compact_recovered and the IR runs
@@ -395,3 +398,43 @@ at other M8 phases) are described in the run record "Compact closure".
      - cmp of the released and compact DEFs of a rebuild against those of release 1.2.
      - passes at commit adf1cc0 (all four DEFs equal to a rebuild of facddb1), for the released outline at the state of commit
        752700d, and at the release commit 83b9854: the four DEFs of runs release_1_3 and release_1_3_2 equal those of run release_1_2_rebuild
+   * - 39
+     - A macro clock gate would break the idle rule of every bench run: the workload's first MAP_WRITE beats and MAP_SWAP, and source
+       and refill beats, set a macro's ``ce`` while no search has been taken in, and the clock-gate check counts those cycles as idle.
+     - serious
+     - Rule 1 stays for the 37 RTL gates. The macro gates get a rule of their own: a macro's clock rises exactly at the edges that end a
+       cycle with its ``ce`` at 1. Rule 1's text is amended, and the clock-gate check learns the new rule through a patch in ``eco/``.
+     - The patched clock-gate check on the patched RTL and on the ECO netlist, all bench runs, and the check seen failing once on a gate
+       held open.
+     - planned (ECO 1 not yet made)
+   * - 40
+     - The wrapper's ``ICGx1`` cannot drive a macro clock pin: about 198 ps and 399 ps of slew at SS into 25 fF, 246 ps of slew at TT,
+       insertion about 418 ps against 350 ps, and hold into the macro about -40 ps at FF.
+     - serious
+     - A strong SLVT gate (such as ``ICGx8DC`` or ``ICGx6p67DC``), named in the netlist script and the patched wrapper, so that the
+       released buffer drives only the gate's clock pin.
+     - Sign-off's clocks, slew and timing checks on the ECO database; the clock-tree script's SRAM pin arrivals at SS, TT and FF.
+     - planned (ECO 1 not yet made)
+   * - 41
+     - Re-tapping the SRAM branches one level up moves register clocks on a database whose recovery left about 3 ps of setup, with no
+       cell free to repair a shift of 2.5 ps, and contradicts the released tree that the plan keeps.
+     - serious
+     - Every released tap stays. The gate goes between the released buffer's output and the macro pin; no tree net above the buffer
+       changes, and the frozen check keeps the clock tree except the seven SRAM branches.
+     - The frozen check of ``niltava_me_eco1``; setup at SS on the ECO database's own extraction.
+     - planned (ECO 1 not yet made)
+   * - 42
+     - A power goal scaled from per-instance power would be about 0.45 mW too tight: of the macros' 22.2 mW of Liberty power only
+       21.2 mW follows the clock edges, and per-instance power leaves out the fixed 20 mW of the macro estimates.
+     - serious
+     - The goal scales only the clock-edge energy (2.69 pJ a cycle without an access), keeps leakage, other pin power and the fixed
+       20 mW, adds the gates' own power and subtracts what the SRAM buffers save on their lighter load.
+     - The goal's script and its derivation, committed before the ECO runs; the power check of ``niltava_me_eco1`` against it.
+     - planned (ECO 1 not yet made)
+   * - 43
+     - A gate beside the buffer of window bank 2 adds current at the IR hot spot (a rail stub at 1.73% on VSS in the released database
+       of release 1.1): 1.77% to 1.82% with ``ICGx4``, about 1.94% with a DC-size gate.
+     - moderate
+     - The gate stands on a rail segment within about 1 um of its channel's strap pair, not on the buffer's stub.
+     - The ir check of ``niltava_me_eco1``, with the hot spot's drop before and after in the run record.
+     - planned (ECO 1 not yet made)

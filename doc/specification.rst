@@ -855,7 +855,7 @@ reset clears, and ``scan_en`` opens every gate in mode shift. The table lists th
      - ``word_load[n]``
      - One edge per search, when word n of the slot reaches the CU register array during the copy of the start phase
 
-Synthesis adds 476 more gates for registers with a load enable (``clockgate$_N`` in the netlists). They follow the enables of
+Synthesis of the present RTL adds 477 more gates for registers with a load enable (``clockgate$_N`` in the netlists). They follow the enables of
 their registers, and many of them run while the block is idle. The data registers of the skid buffers load in every cycle in which
 the buffer is empty, for example, and so do the control-point registers of ``me_affine`` while it waits. The rules below therefore
 cover only the 37 gates of the table.
@@ -902,7 +902,9 @@ The supplies are ``VDD`` and ``VSS``. The grid uses M1 and M2 rails and M5, M6 a
 It reaches every macro's supply pins through a grid over the macros that lands on their M4 stripes. The static IR drop must stay at or
 below 2% on each rail. That figure is the block's own share, because the encoder grid's drop adds to it at the top. The check is fed at
 the points where the encoder grid lands on our M7 straps, not at every strap, and each 256x64 macro is charged 3 mW and the 128x64 one
-2 mW, 20 mW for the seven. Those macro figures are estimates.
+2 mW, 20 mW for the seven. Those macro figures are estimates. The feed points are those of the nominal M8 phase (y = 20, 60, 100 and
+140 um). With the encoder's straps at other phases the drop at the source buffer macro on the west edge passed 2% (run record
+"Subblock-MV fallback: relayout and sign-off"), so the nominal phase is a placement condition of the unit (integration notes, M8 phase).
 
 Vt mix and leakage recovery
 ===========================
