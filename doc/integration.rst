@@ -3,23 +3,19 @@ niltava_me integration notes
 ============================
 
 niltava_me is the gradual-decoding-refresh motion search unit of the encoder, and the chip carries sixteen of them, one per 1080p60
-session. Each is a flat ASAP7 hard block of 123,762 cells and seven SRAM macros. It takes commands and source samples on its west
+session. Each is a flat ASAP7 hard block of 127,024 cells and seven SRAM macros. It takes commands and source samples on its west
 edge and window refill on its north edge, and returns results on its east edge. The core runs on ``clk`` at 1.125 GHz, and the register
 port runs on its own ``reg_clk`` at 250 MHz. What is seen at the ports is specified in the interface specification.
 
-We hand over the leakage-recovered database of release 1.1 (commit 168e4ac), whose layout is byte for byte that of release 1.0
-(commit 1766aba). It is the closed layout with logic cells moved toward RVT, and its placement, wires, pins and clock tree are those of
-the closed layout. Run closure, the whole sign-off of the closed database, and run release_1_0, the whole sign-off of the recovered one
-with the release bars, both ended SIGNOFF PASS, and so did both sign-offs of run release_1_1, one ``make signoff`` from a clean
-checkout of commit 168e4ac that built both databases from the RTL in 124 minutes. The other figures come from the build of commit 08ba64f, and each names the
-make target that produced it.
-
-Release 1.2 keeps this database and adds the compact outline of the section Compact outline below. Its release run, one
-``make signoff`` of all four databases from a clean checkout, is recorded in ``runs/release_1_2.rst``.
-Release 1.3 (commit 83b9854) keeps both and adds the 1.2 GHz speed grade of the section 1.2 GHz speed grade below. Its release
-run, one ``make signoff`` of all six databases from a clean checkout with SIGNOFF PASS on each, is recorded in
-``runs/release_1_3.rst``: run release_1_3_2, which ended with exit status 0, and the first run, release_1_3, whose project checks
-were run again after the disk filled.
+We hand over the leakage-recovered databases laid out from the RTL of commit 8b3264c, whose affine unit takes the fallback mode of
+H.266 8.5.5.9 (specification, Subblock MVs): the released outline, the compact outline of the section Compact outline and the 1.2 GHz
+speed grade of the section 1.2 GHz speed grade. Each is its closed layout with logic cells moved toward RVT, and its placement, wires,
+pins and clock tree are those of the closed layout. Every pin is placed as in the abstract of release 1.3, so the three abstracts are
+unchanged; the Liberty models are new. The whole sign-off of each closed database and of each recovered one with the release bars
+ended SIGNOFF PASS (runs fallback_closed, fallback_recovered, fallback_compact_closed, fallback_compact_recovered,
+fallback_fast_closed and fallback_fast_recovered, ``runs/fallback.rst``). Releases 1.1 to 1.3 (``runs/release_1_1.rst`` to
+``runs/release_1_3.rst``) carry the same abstracts and the RTL before that change. Each figure below names the run or the make target
+that produced it.
 
 Outline and pins
 ================
@@ -79,9 +75,10 @@ outline.
 
 ``make handoff`` reads every view back before it copies anything. The abstract and each model are placed in a small top on the routing
 tracks, and each pin is routed. The constraints are timed with the netlist and the SPEF of each corner, and the GDS is checked against
-the die of the abstract and the cells of the netlist. Every read-back passed on the views of commit 08ba64f. ``make handoff_test`` feeds
+the die of the abstract and the cells of the netlist. Every read-back passed on the views of commit 99312d0. ``make handoff_test`` feeds
 each read-back a bad input on which it must fail. The LEF and the two Liberty files are also committed under ``views/``. The copies
-there are those of the recovered database, equal to the ones that ``make handoff`` builds, and release_1_0 compares the two.
+there are those of the recovered database, equal to the ones that ``make handoff`` builds, and the rebuilt check of each recovered
+sign-off run compares the two.
 
 Clocks
 ======
@@ -101,17 +98,16 @@ propagated clocks.
 ======================================  ==============  ============  ==============  ================================================
 Figure (ps)                             SS              TT            FF              Source
 ======================================  ==============  ============  ==============  ================================================
-``clk`` insertion, latest sink          302.3           237.0         203.0           clock-tree script in release_1_0
-``clk`` skew                            39.7            29.6          25.9            clock-tree script in release_1_0
-``clk`` mean arrival at the registers   268.5           not measured  181.6           make port_timing on the views of commit 08ba64f
-``clk`` tree in the model, min to max   236.0 to 288.2  no model      164.5 to 194.4  views of commit 08ba64f (make handoff)
-``reg_clk`` insertion and skew          72.9 and 2.7    55.1 and 1.9  46.2 and 1.8    clock-tree script in release_1_0
-``reg_clk`` mean arrival                69.3            not measured  44.4            make port_timing on the views of commit 08ba64f
+``clk`` insertion, latest sink          304             239           207             clock-tree script after fallback_recovered
+``clk`` skew                            47              37            36              clock-tree script after fallback_recovered
+``clk`` mean arrival at the registers   265.2           not measured  176.2           make port_timing on the views of commit 99312d0
+``clk`` tree in the model, min to max   230.1 to 290.8  no model      156.9 to 193.9  views of commit 99312d0 (make handoff)
+``reg_clk`` insertion and skew          80 and 8        61 and 6      51 and 5        clock-tree script after fallback_recovered
+``reg_clk`` mean arrival                72.7            not measured  46.8            make port_timing on the views of commit 99312d0
 ======================================  ==============  ============  ==============  ================================================
 
-Insertion and skew come from our clock-tree script (``make checks_recovered`` after runs release_1_0 and release_1_1) with sign-off's
-SPEF of the recovered layout, over all 23,955 register and SRAM clock pins of ``clk`` and the 68 of ``reg_clk``. Run closure gave the same figures
-on the closed layout, because the recovery leaves the tree alone.
+Insertion and skew come from our clock-tree script (``make checks_recovered`` after run fallback_recovered) with sign-off's SPEF of
+the recovered layout, over every register and SRAM clock pin of ``clk`` and the 68 of ``reg_clk``.
 
 The mean arrival is the reference of the port budgets below. It is the mean over the register clock pins (macros and clock gates left
 out) of the midpoint between early and late arrival, with the block's constraints, as sign-off takes it. The model is measured
@@ -120,8 +116,8 @@ a ``BUFx4`` driving the pin as the SDC of the block sets.
 
 The SRAM clock pins hang on the register tree. Each has a buffer of its own beside the macro, which taps the tree at the level that
 clocks the macro nearest to 10 ps ahead of the mean arrival at the registers, because hold into a macro is tighter than hold into a
-register (specification, SRAM clocking). In release_1_0 the seven pins lie between 15.2 ps ahead of and 13.3 ps behind that
-mean at SS.
+register (specification, SRAM clocking). In release_1_0, on the layout before the subblock-MV fallback, the seven pins lay between
+15.2 ps ahead of and 13.3 ps behind that mean at SS; that spread was not measured again on the present layout.
 
 ``reg_clk`` is asynchronous to ``clk``, and the two must be declared asynchronous at the top. Every crossing is a synchronised bit or a
 bus held by a four-phase handshake. The case of a reset during a configuration transfer relies on ``clk`` being much faster than
@@ -140,23 +136,24 @@ registers must reach our pins within 480 ps, which leaves the block 889 - 27 - 4
 ``BUFx4_ASAP7_75t_R`` driving each input, 5 fF on each output, 27 ps of setup and 8 ps of hold uncertainty, and ``clk`` and ``reg_clk``
 asynchronous. Each input arrives at the mean clock arrival of that corner plus its budget, and each output is required by the next mean
 arrival less its budget. The mean is measured in a separate session on the netlist and SPEF of the views. The table gives the worst
-slack over both directions of each interface, setup at SS and hold at FF, from ``make port_timing`` on the views of commit 08ba64f.
-Adding the setup slack to the budget gives the largest budget that the model accepts, 549 ps for window refill for example. No port
+slack over both directions of each interface, setup at SS and hold at FF, from ``make port_timing`` on the views of commit 99312d0.
+Adding the setup slack to the budget gives the largest budget that the model accepts, 533 ps for window refill for example. No port
 path passes through an SRAM, so these figures do not rest on the SRAM models.
 
 ================  ==============  ===========  ======  ====================  ===================
 Interface         Ports           Clock        Budget  Setup slack SS (ps)   Hold slack FF (ps)
 ================  ==============  ===========  ======  ====================  ===================
-Window refill     ``refill_*``    ``clk``      480 ps  69.0                  36.6
-Commands          ``cmd_*``       ``clk``      355 ps  116.3                 37.6
-Source samples    ``src_*``       ``clk``      355 ps  63.6                  45.5
-Results           ``res_*``       ``clk``      400 ps  63.4                  33.7
-Register port     ``reg_*``       ``reg_clk``  2.0 ns  1,612.6               19.0
+Window refill     ``refill_*``    ``clk``      480 ps  53.6                  34.4
+Commands          ``cmd_*``       ``clk``      355 ps  113.0                 39.3
+Source samples    ``src_*``       ``clk``      355 ps  115.4                 42.0
+Results           ``res_*``       ``clk``      400 ps  93.7                  36.9
+Register port     ``reg_*``       ``reg_clk``  2.0 ns  1,681.0               19.5
 ================  ==============  ===========  ======  ====================  ===================
 
-The worst slack over the whole block is +3.0 ps of setup at SS and +10.3 ps of hold at FF in the read-back of the views of commit
-08ba64f (make handoff), which times the netlist with the SPEF of the views. In release_1_0, sign-off gives +2.4 ps of setup at SS and
-+10.0 ps of hold at FF.
+The mean clock arrival at the registers, which the budgets count from, is 265.2 ps for ``clk`` and 72.7 ps for ``reg_clk`` at SS, and
+176.2 ps and 46.8 ps at FF. The worst slack over the whole block is +3.0 ps of setup at SS and +8.7 ps of hold at FF in the read-back
+of the views of commit 99312d0 (make handoff), which times the netlist with the SPEF of the views. Sign-off of the recovered database
+gives R_SETUP ps of setup at SS and R_HOLD ps of hold at FF (run fallback_recovered).
 
 The scan ports have 40% of the period of the clock that times their chain, in both modes. ``scan_en`` has no arc in the models, because
 mode func holds it at 0.
@@ -183,7 +180,7 @@ Scan
 ====
 
 Full scan runs in sixteen chains, stitched by location after placement. In mode shift ``scan_en`` is 1 and both clocks run at
-10 ns (100 MHz) from the tester. ``scan_en`` is the shift enable of each scan flop and the test enable of each of the 513 clock gates,
+10 ns (100 MHz) from the tester. ``scan_en`` is the shift enable of each scan flop and the test enable of each of the 514 clock gates,
 and with it at 1 the gates pass their clocks. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, which is driven from the last flop of
 the chain through a port buffer. A bit shifted in on ``scan_in[k]`` appears on ``scan_out[k]`` after as many rising edges as the chain
 has flops.
@@ -191,16 +188,16 @@ has flops.
 =======  ===========  ==========  ================================
 Chain    Clock        Flops each  ``scan_out`` against ``scan_in``
 =======  ===========  ==========  ================================
-0 to 7   ``clk``      1,597       complement
-8 to 14  ``clk``      1,596       true
+0 to 13  ``clk``      1,600       true
+14       ``clk``      1,599       complement
 15       ``reg_clk``  68          true
 =======  ===========  ==========  ================================
 
 The ASAP7 scan flop (``SDFH``) has only a QN output, and each flop inverts. A chain of odd length returns the complement of what went
 in, and each flop holds its bit true or inverted according to its place in the chain. The ATPG tool sees this in the netlist. A chain
 holds flops of one clock only and keeps the two stages of each synchroniser together. Our shift simulation passed through all sixteen
-chains of the recovered netlist in 1,853 shift cycles (``make checks_recovered`` on the recovery of commit 08ba64f), and the table
-comes from the same run.
+chains of the closed netlist in 1,856 shift cycles (``make checks`` after run fallback_closed), and the table comes from the
+chain report of that layout (``reports/scan_chains.txt``); the recovery keeps the chains.
 
 Power
 =====
@@ -208,8 +205,9 @@ Power
 The supplies are ``VDD`` and ``VSS``, with their pins on the M7 straps of the block. Each net has 25 straps, 0.544 um wide at a pitch of
 10.8 um, running from y = 2.151 to 168.219 um. The first VSS strap is centred at x = 4.052 um and the first VDD strap at x = 4.724 um,
 which leaves a gap of 0.128 um between each VSS strap and its VDD strap. We assume that the encoder's M8 straps of each net cross ours
-every 40 um, at y = 20, 60, 100 and 140 um, and the IR-drop check feeds each strap at those four points, 100 points a net. A coarser
-encoder grid would make the drop figure below optimistic.
+every 40 um, at y = 20, 60, 100 and 140 um (the nominal phase), and the IR-drop check of every sign-off run feeds each strap at those
+four points, 100 points a net. A coarser encoder grid would make the drop figure below optimistic. At other phases the drop can pass
+the limit, so the nominal phase is a placement condition (section M8 phase below).
 
 The static IR drop limit of 2% per rail is the share of the block, because the drop in the encoder grid adds to it at the top. Power and
 IR drop are taken from the testbench's sustained workload (24 CUs of one CU row, 37.4 us) at TT (0.7 V, 25 C).
@@ -221,51 +219,135 @@ IR drop are taken from the testbench's sustained workload (24 CUs of one CU row,
    * - Figure
      - Value
      - Source
-   * - Static IR drop on VDD (limit 2%)
-     - 1.61% (11.3 mV), margin 0.39 points (2.7 mV)
-     - release_1_0
-   * - Static IR drop on VSS (limit 2%)
-     - 1.73% (12.1 mV), margin 0.27 points (1.9 mV)
-     - release_1_0
+   * - Static IR drop on VDD (limit 2%), nominal phase
+     - 1.64% (11.5 mV), margin 0.36 points
+     - fallback_recovered
+   * - Static IR drop on VSS (limit 2%), nominal phase
+     - 1.60% (11.2 mV), margin 0.40 points
+     - fallback_recovered
    * - Power at the workload, closed database
      - 71.2 mW
-     - closure
+     - fallback_closed
    * - Power at the workload, recovered database
-     - 70.9 mW
-     - release_1_0
+     - 70.8 mW
+     - fallback_recovered
    * - Leakage at TT, closed database
-     - 1.148 mW
-     - closure
-   * - Leakage at TT, recovered database (goal at most 1.123 mW)
-     - 1.061 mW
-     - release_1_0
+     - 1.159 mW
+     - fallback_closed
+   * - Leakage at TT, recovered database (goal at most 1.137 mW)
+     - 1.072 mW
+     - fallback_recovered
    * - Leakage at SS, closed database
-     - 2.406 mW
-     - recovery of commit 08ba64f (make recover)
+     - 2.466 mW
+     - recovery of the layout of commit f89e546 (make recover)
    * - Leakage at SS, recovered database
-     - 1.953 mW
-     - recovery of commit 08ba64f (make recover)
-   * - Vt census, closed database
-     - RVT 62.4%, LVT 24.6%, SLVT 13.0%
-     - recovery of commit 08ba64f (make recover)
+     - 2.013 mW
+     - recovery of the layout of commit f89e546 (make recover)
    * - Vt census, recovered database (SLVT at most 35%, RVT at least 30%)
-     - RVT 74.9%, LVT 19.3%, SLVT 5.8%
-     - recovery of commit 08ba64f (make recover)
+     - RVT 74.5%, LVT 19.0%, SLVT 6.5% of 127,024 cells
+     - vt_census after fallback_recovered
 
-Of the 71.2 mW of the closed database, 42.2 mW is charged to the seven SRAMs and 7.57 mW to the clock network. The SRAM share is the
-power that the typical models of the macros give at the workload (about 3.2 mW each, 22.2 mW in all) plus the estimates of 3 mW for each
-256x64 macro and 2 mW for the 128x64 one (20.0 mW), which sign-off adds on top. The IR-drop check is fed the same figures.
+Of the 71.2 mW of the closed database, 42.2 mW is charged to the seven SRAMs and 7.22 mW to the clock network (fallback_closed). The SRAM
+share is the power that the typical models of the macros give at the workload plus the estimates of 3 mW for each 256x64 macro and 2 mW
+for the 128x64 one (20.0 mW), which sign-off adds on top. The IR-drop check is fed the same figures.
 
-The hot spot of the static IR drop on both nets is the clock buffer of window bank 2 at (114.6, 167.9) um, in the top row of the
-channel between window banks 1 and 2. The clock-tree stage places each SRAM clock buffer beside its macro's clock pin at the top of the
-macro row, where the channel's M1 and M2 rails run up to 4.3 um from the nearest via up, so that buffer's 24 uA adds 2.8 mV there. Away
-from the four SRAM clock buffers in the channel tops, the worst drop is 9.2 mV on VDD and 9.5 mV on VSS at the supply pins of window
-bank 2 (run record "Static IR drop of the closed layout").
+At the nominal phase the hot spot of the static IR drop is at the top edge, at the clock buffer of window bank 2 in the top row of the
+channel between window banks 1 and 2 (rebuffer1747 (114.318, 167.94)). The clock-tree stage places each SRAM clock buffer beside its macro's clock pin at the
+top of the macro row, where the channel's M1 and M2 rails run a few um from the nearest via up.
 
 The leakage at SS comes from the flow's own power report with default activity, on our extraction. Both figures hold 0.902 mW for the
-seven SRAMs, which their typical models give at every corner. The recovery swapped 16,788 of 44,287 free logic cells toward RVT and
-left the clock tree, clock gates, port registers and port buffers as they were, so the leakage of the cells alone at SS fell from 1.50
-to 1.05 mW. The census counts the same 123,762 cells before and after.
+seven SRAMs, which their typical models give at every corner. The recovery swapped 16,473 of 45,462 free logic cells toward RVT and
+left the clock tree, clock gates, port registers and port buffers as they were.
+
+M8 phase
+--------
+
+Units of 170.37 um abutted in a column drift by 10.37 um of M8 phase a unit, so their first M8 strap can lie anywhere in the 40 um
+pitch. ``make ir_phase IR_FIRST_Y=N`` runs sign-off's power and IR checks with the feed points of the phase whose first M8 strap is at
+y = N um of the unit (``scripts/feed_points.py``; a strap feeds the M7 straps where it crosses them, from y = 2.151 to 168.219 um, so a
+first strap at 2.2 to 8.2 um gives five straps and 125 points a net). These are the phases measured on the recovered databases of the
+released and fast levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 20 12 12 36
+
+   * - Level
+     - First M8 strap (um)
+     - Straps at y (um)
+     - VDD
+     - VSS
+     - Worst point (VSS), run
+   * - fast
+     - 2.1
+     - 42.1, 82.1, 122.1, 162.1
+     - 1.96%
+     - 1.97%
+     - u_src.u_src_buf.u_macro (10.412, 107.04), niltava_me_fast_recovered_ir_2.1
+   * - fast
+     - 8.3
+     - 8.3, 48.3, 88.3, 128.3
+     - 2.32% (over 2%)
+     - 2.23% (over 2%)
+     - u_src.u_src_buf.u_macro (10.412, 107.04), niltava_me_fast_recovered_ir_8.3
+   * - fast
+     - 10.4
+     - 10.4, 50.4, 90.4, 130.4
+     - 2.33% (over 2%)
+     - 2.25% (over 2%)
+     - u_src.u_src_buf.u_macro (10.412, 107.04), niltava_me_fast_recovered_ir_10.4
+   * - fast
+     - 20
+     - 20, 60, 100, 140
+     - 1.44%
+     - 1.46%
+     - input13099 (103.491, 167.94), fallback_fast_recovered
+   * - fast
+     - 39.9
+     - 39.9, 79.9, 119.9, 159.9
+     - 1.73%
+     - 1.73%
+     - u_src.u_src_buf.u_macro (10.412, 107.04), niltava_me_fast_recovered_ir_39.9
+   * - released
+     - 5
+     - 5, 45, 85, 125, 165
+     - 2.18% (over 2%)
+     - 2.13% (over 2%)
+     - u_src.u_src_buf.u_macro (10.412, 107.04), niltava_me_recovered_ir_5
+   * - released
+     - 8.3
+     - 8.3, 48.3, 88.3, 128.3
+     - 2.34% (over 2%)
+     - 2.28% (over 2%)
+     - u_src.u_src_buf.u_macro (10.412, 107.04), niltava_me_recovered_ir_8.3
+   * - released
+     - 10.4
+     - 10.4, 50.4, 90.4, 130.4
+     - 2.36% (over 2%)
+     - 2.28% (over 2%)
+     - u_src.u_src_buf.u_macro (10.412, 107.04), niltava_me_recovered_ir_10.4
+   * - released
+     - 20
+     - 20, 60, 100, 140
+     - 1.64%
+     - 1.60%
+     - rebuffer1747 (114.318, 167.94), fallback_recovered
+   * - released
+     - 39.9
+     - 39.9, 79.9, 119.9, 159.9
+     - 1.73%
+     - 1.74%
+     - u_src.u_src_buf.u_macro (10.412, 107.04), niltava_me_recovered_ir_39.9
+
+Away from the nominal phase the hot spot moves to the supply of the source buffer macro on the west edge (``u_src.u_src_buf.u_macro``
+at x = 10.4 um, y = 107.0 to 107.4 um). The drop there follows the distance from that point to the nearest M8 strap: it stayed under 2%
+with a strap within 14.7 um (phases 2.1, 20 and 39.9) and passed 2% with the nearest strap 17.0 um or more away (phases 5, 8.3 and
+10.4). **The limit is therefore not met at every phase.** The unit meets 2% at the nominal phase, at which every sign-off run measures it.
+
+**Placement condition.** Each released or fast unit must be placed so that the encoder's M8 straps of each net cross it at y = 20, 60,
+100 and 140 um of the unit (the nominal phase). In a column, a unit pitch of 200 um (five M8 pitches) keeps every unit at the nominal
+phase, with a gap of 29.63 um between neighbours: sixteen units then span 15 x 200 + 170.37 = 3,170.37 um instead of 2,725.92 um abutted.
+Phases other than those in the table were not measured, so no range around the nominal phase is claimed.
 
 Compact outline
 ===============
@@ -274,8 +356,8 @@ The compact unit (level ``niltava_me_compact``) is the same block on a smaller d
 netlist, ports, clocks, constraints, modes and scan chains, and its own layout, views and sign-off. Its recovered database is handed
 over under the same cell name, ``niltava_me``, with the views named ``niltava_me_compact*`` (``build/niltava_me_compact_views/``, and
 under ``views/`` the LEF and the SS and FF Liberty models). A chip uses either outline, never both, because both views define the cell
-``niltava_me``. Figures in this section come from runs compact_closed and compact_recovered (run record "Compact closure") and the
-views committed under ``views/``, as each row names.
+``niltava_me``. Figures in this section come from runs fallback_compact_closed and fallback_compact_recovered (``runs/fallback.rst``) and
+the views committed under ``views/``, as each row names.
 
 The die is 243.810 x 153.900 um (37,522 um2, 18% less than the released 45,908 um2), and the core is 239.706 x 149.580 um with its
 origin at (2.052, 2.160) um. Pins keep the released edges, layers and order. The spans below are read from the compact abstract.
@@ -306,7 +388,7 @@ strap at y = 26.1 um and the third at 32.2 um, which leaves it three straps. A c
 at the nominal phase, with a gap of 6.1 um between neighbours. A column of sixteen units then spans 15 x 160 + 153.9 = 2,553.9 um
 instead of 2,462.4 um abutted, 91.5 um more. Counted as 243.81 x 160 um slots, each unit takes 39,010 um2 instead of 37,522 um2
 (1,488 um2 more), so sixteen units keep 110,374 um2 of the 134,176 um2 that the compact die saves over sixteen released dies of
-45,908 um2. The released die needs no such pitch, because at 170.37 um four M8 straps cross it at every phase. These figures are
+45,908 um2. The released die has a placement condition of its own (section M8 phase above). These figures are
 arithmetic on the die sizes above and the 40 um pitch; no array was laid out.
 
 .. list-table::
@@ -316,42 +398,40 @@ arithmetic on the die sizes above and the 40 um pitch; no array was laid out.
    * - Figure
      - Value
      - Source
-   * - Static IR drop at the nominal phase, VDD
-     - 1.15% (8.06 mV), margin 0.85 points
-     - compact_recovered (compact_closed the same)
-   * - Static IR drop at the nominal phase, VSS
-     - 1.19% (8.35 mV), margin 0.81 points
-     - compact_recovered (compact_closed the same)
+   * - Static IR drop at the nominal phase
+     - 1.21% on VDD, 1.21% on VSS, margins 0.79 and 0.79 points
+     - fallback_compact_recovered (closed 1.21% and 1.21%, fallback_compact_closed)
    * - Static IR drop with M8 straps at y = 37, 77, 117 um
-     - 2.17% on VDD, 2.16% on VSS (fails 2%)
+     - 2.17% on VDD, 2.16% on VSS (fails 2%), on the compact layout of release 1.2
      - compact_ir_37 (``make ir_phase``)
    * - Static IR drop with M8 straps at y = 32, 72, 112 um
-     - 2.28% on VDD, 2.29% on VSS (fails 2%)
+     - 2.28% on VDD, 2.29% on VSS (fails 2%), on the compact layout of release 1.2
      - compact_ir_32 (``make ir_phase``)
    * - ``clk`` insertion at SS, TT, FF
-     - 289, 227, 196 ps
-     - clock-tree script after compact_recovered
+     - 276, 213, 180 ps
+     - clock-tree script after fallback_compact_recovered
    * - ``clk`` skew at SS, TT, FF
-     - 49, 41, 40 ps
-     - clock-tree script after compact_recovered
+     - 45, 34, 29 ps
+     - clock-tree script after fallback_compact_recovered
    * - Setup at SS, hold at FF, recovered database
-     - +2.3 ps, +10.0 ps (closed +20.4 ps, +10.1 ps)
-     - compact_recovered, compact_closed
+     - +2.8 ps, +7.2 ps (closed +20.5 ps, +7.3 ps)
+     - fallback_compact_recovered, fallback_compact_closed
    * - Power at the workload, recovered database
-     - 70.6 mW (closed 70.8 mW)
-     - compact_recovered, compact_closed
-   * - Leakage at TT, recovered database (goal at most 1.108 mW)
-     - 1.058 mW (closed 1.129 mW)
-     - compact_recovered, compact_closed
+     - 70.2 mW (closed 70.5 mW)
+     - fallback_compact_recovered, fallback_compact_closed
+   * - Leakage at TT, recovered database (goal at most 1.103 mW)
+     - 1.056 mW (closed 1.120 mW)
+     - fallback_compact_recovered, fallback_compact_closed
    * - Vt census, recovered database (SLVT at most 35%, RVT at least 30%)
-     - RVT 74.2%, LVT 20.0%, SLVT 5.9% of 124,304 cells (closed 62.5%, 25.3%, 12.2%)
-     - vt_census after compact_recovered and compact_closed
+     - RVT 74.2%, LVT 19.7%, SLVT 6.0% of 125,393 cells
+     - vt_census after fallback_compact_recovered
    * - Clock-pin slew at TT (limit 60 ps)
-     - 59.0 ps at ``u_cmd.u_cmd_skid.out_data[82]``
-     - compact_recovered
+     - 35.3 ps
+     - fallback_compact_recovered
 
-At the nominal phase the hot spot is the supply pins of window bank 2 at (125.3, 130.9) um. At a three-strap phase it moves to the
-source buffer on the west edge at (10.4, 91.0) um. The SRAM clock buffers stand where the released flow puts them, beside the channel
+At the nominal phase the hot spot is the supply of the source buffer macro on the west edge, at (10.4, 90.6 to 91.0) um, in the closed
+compact database (fallback_compact_closed). The three-strap phases were measured on the compact layout of release 1.2 and not again on
+the present one. The SRAM clock buffers stand where the released flow puts them, beside the channel
 blockages, and are not the hot spot on this outline.
 
 The port timing of the compact views, from ``make port_timing OUTLINE=compact`` on the views committed under ``views/``, with the same top and
@@ -360,15 +440,15 @@ budgets as above:
 ================  ==============  ===========  ======  ====================  ===================
 Interface         Ports           Clock        Budget  Setup slack SS (ps)   Hold slack FF (ps)
 ================  ==============  ===========  ======  ====================  ===================
-Window refill     ``refill_*``    ``clk``      480 ps  51.4                  38.1
-Commands          ``cmd_*``       ``clk``      355 ps  151.5                 44.5
-Source samples    ``src_*``       ``clk``      355 ps  43.1                  42.8
-Results           ``res_*``       ``clk``      400 ps  48.7                  41.5
-Register port     ``reg_*``       ``reg_clk``  2.0 ns  1,612.0               16.5
+Window refill     ``refill_*``    ``clk``      480 ps  69.6                  21.2
+Commands          ``cmd_*``       ``clk``      355 ps  135.6                 22.2
+Source samples    ``src_*``       ``clk``      355 ps  100.8                 24.3
+Results           ``res_*``       ``clk``      400 ps  137.1                 43.7
+Register port     ``reg_*``       ``reg_clk``  2.0 ns  1,665.4               22.8
 ================  ==============  ===========  ======  ====================  ===================
 
-The mean clock arrival at the registers, which the budgets count from, is 245.7 ps for ``clk`` and 72.8 ps for ``reg_clk`` at SS, and
-162.5 ps and 44.3 ps at FF.
+The mean clock arrival at the registers, which the budgets count from, is 244.2 ps for ``clk`` and 115.7 ps for ``reg_clk`` at SS, and
+160.9 ps and 73.0 ps at FF.
 
 1.2 GHz speed grade
 ===================
@@ -377,9 +457,8 @@ The fast unit (level ``niltava_me_fast``) is the same RTL synthesised and closed
 the same slow corner and with the same budgets, and then leakage-recovered. It is a drop-in for the released unit: same die, same
 pins, same supply straps, the cell name ``niltava_me``. Its recovered database is handed over with the views named
 ``niltava_me_fast*`` (``build/niltava_me_fast_views/``, and under ``views/`` the LEF and the SS and FF Liberty models). A chip uses one
-grade, because both define the cell ``niltava_me``. Figures in this section come from runs fast_closed and fast_recovered (run record
-"Fast closure") and from the views built from the recovered database, as each row names; runs release_1_3 and release_1_3_2 rebuilt both
-databases byte for byte at commit 83b9854 and signed off both (SIGNOFF PASS, the recovered one with the release bars).
+grade, because both define the cell ``niltava_me``. Figures in this section come from runs fallback_fast_closed and
+fallback_fast_recovered (``runs/fallback.rst``) and from the views built from the recovered database, as each row names.
 
 ===========  ===========  ==================  ==========  =======================
 Clock        Port         Mode func           Mode shift  Relation
@@ -392,8 +471,8 @@ Clock        Port         Mode func           Mode shift  Relation
 the macro's name, class and ``SIZE 269.46 BY 170.37``, and every one of the 566 pins (the 564 signal pins and VDD and VSS on M7) with its
 direction, use, layer, shape and place. It printed "lef_compare PASS views/niltava_me_fast.lef equals views/niltava_me.lef in the macro's header
 (SIZE 269.46 BY 170.37 ;) and all 566 pins, 4014 lines compared; OBS not compared" on the committed views. The OBS sections are not compared and differ, because the cells and wires
-inside differ. The fast unit therefore takes the released unit's place, pin for pin, with the same M8 strap phase rules (four straps
-cross it at every phase). Its Liberty models and SPEF are its own.
+inside differ. The fast unit therefore takes the released unit's place, pin for pin, with the same placement condition at the
+nominal M8 phase (section M8 phase). Its Liberty models and SPEF are its own.
 
 **Grid.** The fast unit has a second set of M5 straps inside, half a pitch from the released ones, because the first fast layout with
 the released pins passed 2% of static drop on VSS at the top of the channel between window banks 1 and 2. The M6 and M7 straps and the
@@ -407,52 +486,53 @@ supply pins are the released ones.
      - Value
      - Source
    * - Static IR drop at the nominal phase (the released feed points)
-     - 1.39% on VDD, 1.68% on VSS (11.8 mV at (114.7, 167.9) um), margins 0.61 and 0.32 points
-     - fast_recovered (fast_closed the same)
+     - 1.44% on VDD, 1.46% on VSS, margins 0.56 and 0.54 points
+     - fallback_fast_recovered (closed 1.44% and 1.46%, fallback_fast_closed)
+   * - Static IR drop at other M8 phases
+     - over 2% with the first M8 strap at 8.3 and 10.4 um (section M8 phase)
+     - fallback_ir runs (``make ir_phase GRADE=fast``)
    * - ``clk`` insertion at SS, TT, FF
-     - 292, 228, 194 ps
-     - clock-tree script after fast_closed (the recovery leaves the tree alone)
+     - 283, 220, 188 ps
+     - clock-tree script after fallback_fast_recovered (the recovery leaves the tree alone)
    * - ``clk`` skew at SS, TT, FF
-     - 38, 29, 24 ps
-     - clock-tree script after fast_closed
+     - 46, 35, 30 ps
+     - clock-tree script after fallback_fast_recovered
    * - Setup at SS, hold at FF, recovered database
-     - +3.9 ps on internal paths, +27.1 ps on port paths, +8.9 ps (closed +16.4 ps, +26.8 ps, +8.9 ps)
-     - fast_recovered, fast_closed
+     - +1.8 ps, +8.1 ps (closed +18.0 ps, +8.1 ps)
+     - fallback_fast_recovered, fallback_fast_closed
    * - Power at the workload, recovered database
-     - 74.6 mW (43.6 mW of it on the seven SRAMs, 8.0 mW on the clock network; closed 74.9 mW)
-     - fast_recovered, fast_closed
-   * - Leakage at TT, recovered database (goal at most 1.142 mW)
-     - 1.081 mW (closed 1.158 mW)
-     - fast_recovered, fast_closed
+     - 74.2 mW (closed 74.5 mW, 43.6 mW of it on the seven SRAMs, 7.84 mW on the clock network)
+     - fallback_fast_recovered, fallback_fast_closed
+   * - Leakage at TT, recovered database (goal at most 1.109 mW)
+     - 1.057 mW (closed 1.127 mW)
+     - fallback_fast_recovered, fallback_fast_closed
    * - Vt census, recovered layout (SLVT at most 35%, RVT at least 30%)
-     - RVT 69.4%, LVT 23.3%, SLVT 7.3% of 127,821 cells by the flow's census (closed 56.9%, 28.8%, 14.3% by vt_census)
-     - recovery of commit 5139264, vt_census after fast_closed
+     - RVT 71.2%, LVT 23.2%, SLVT 5.5% of 131,093 cells
+     - vt_census after fallback_fast_recovered
    * - Clock-pin slew at TT (limit 60 ps)
-     - 34.6 ps
-     - fast_closed
+     - 34.8 ps
+     - fallback_fast_recovered
 
-The port timing of the fast views, from ``make port_timing GRADE=fast`` on the views committed in 9faa127 (the recovered database of
-commit 5139264, whose recovery keeps every cell on a port path at its closed threshold), with the same top
-and budgets as above and ``clk`` at 833 ps:
+The port timing of the fast views, from ``make port_timing GRADE=fast`` on the views committed in 99312d0 (the recovered database,
+whose recovery keeps every cell on a port path at its closed threshold), with the same top and budgets as above and ``clk`` at 833 ps:
 
 ================  ==============  ===========  ======  ====================  ===================
 Interface         Ports           Clock        Budget  Setup slack SS (ps)   Hold slack FF (ps)
 ================  ==============  ===========  ======  ====================  ===================
-Window refill     ``refill_*``    ``clk``      480 ps  51.9                  29.5
-Commands          ``cmd_*``       ``clk``      355 ps  122.4                 33.9
-Source samples    ``src_*``       ``clk``      355 ps  122.5                 34.9
-Results           ``res_*``       ``clk``      400 ps  132.2                 40.3
-Register port     ``reg_*``       ``reg_clk``  2.0 ns  1,628.2               14.5
+Window refill     ``refill_*``    ``clk``      480 ps  40.5                  30.1
+Commands          ``cmd_*``       ``clk``      355 ps  76.3                  37.6
+Source samples    ``src_*``       ``clk``      355 ps  128.8                 40.9
+Results           ``res_*``       ``clk``      400 ps  81.3                  40.6
+Register port     ``reg_*``       ``reg_clk``  2.0 ns  1,607.5               19.4
 ================  ==============  ===========  ======  ====================  ===================
 
-The mean clock arrival at the registers, which the budgets count from, is 262.4 ps for ``clk`` and 67.3 ps for ``reg_clk`` at SS, and
-175.8 ps and 43.6 ps at FF. At 833 ps every interface keeps more than the +10 ps that the specification asks of internal paths. The
-released views at 889 ps leave +69.0, +116.3, +63.6 and +63.4 ps on the four clk interfaces; taking the 56 ps off the period alone
-would have left about +13, +60, +8 and +7 ps, and the fast synthesis and placement gained the rest.
+The mean clock arrival at the registers, which the budgets count from, is 251.9 ps for ``clk`` and 67.3 ps for ``reg_clk`` at SS, and
+167.8 ps and 43.6 ps at FF. At 833 ps every interface keeps more than the +10 ps that the specification asks of internal paths.
 
 The latency windows of the fast tree place the port registers that launch an output from 15 ps early to on time, and those that capture
 an input from on time to 15 ps late, against the mean arrival (specification, 1.2 GHz speed grade). Registers behind a clock gate keep
-their place; sign-off's clocks check puts every port register within 18.0 ps of the mean at SS (run fast_closed) (limit 41.7 ps).
+their place; sign-off's clocks check puts every port register within 14.7 ps of the mean at SS (run fallback_fast_recovered) (limit
+41.7 ps).
 
 Estimates and open items
 ========================
@@ -466,4 +546,5 @@ These parts of the figures rest on estimates:
 - The IR drop rests on the assumed encoder feed points.
 - The kit has no layout for its SRAMs. The GDS holds the seven SRAM instances as references to empty cells of the macro names.
 
-No miss is listed in ``signoff/pending``, and neither closure nor release_1_0 found one.
+No miss is listed in ``signoff/pending``. One miss stands outside sign-off: the static IR drop of the released and fast units passes
+2% at some M8 phases (section M8 phase), so their placement at the nominal phase is a condition of the hand-over.

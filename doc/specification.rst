@@ -438,8 +438,9 @@ for subblock (sx, sy) with sx, sy = 0 to 3, index n = 4 sy + sx and centre (xc, 
     mx = (v0x << 7) + dHorX * xc + dHorY * yc
     my = (v0y << 7) + dVerX * xc + dVerY * yc
 
-A set past the fallback bound of 8.5.5.9 for uni-prediction, (9 + (|v1x - v0x + 256| >> 6)) x (9 + (|v1y - v0y| >> 6)) > 165
-(both of its products equal this for W = 16), takes (xc, yc) = (8, 8) for every subblock. Each of mx and my is rounded as in
+A set past the fallback bound of 8.5.5.9 for uni-prediction,
+``(9 + (|v1x - v0x + 256| >> 6)) x (9 + (|v1y - v0y| >> 6)) > 165`` (both of its products equal this for W = 16), takes
+(xc, yc) = (8, 8) for every subblock. Each of mx and my is rounded as in
 8.5.2.14 (rounding process for motion vectors) with rightShift 7, m = (m + 64 - (m >= 0 ? 1 : 0)) >>> 7, and clipped to -2^17 to
 2^17 - 1. Halves go toward zero, so 192 gives 1 and -192 gives -1.
 

@@ -401,3 +401,49 @@ release commit and compared each sign-off figure with the rows that compact_clos
      - as release_1_3
      - as release_1_3
      - `release_1_3 <release_1_3.rst>`__
+   * - fallback_first_layouts
+     - 8b3264c (RTL with the subblock-MV fallback), flow of e7e499b
+     - GDS, recovery and views of all three levels; the released and compact pins moved with the new netlist, so those two
+       layouts were dropped and laid out again with the committed pins (f89e546); the fast one is kept
+     - +12.2 released, +12.2 fast (flow, SS, after the repair stage)
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - 111,405 (synthesis)
+     - 17,055 (synthesis)
+     - `fallback <fallback.rst>`__
+   * - fallback_closed, fallback_compact_closed, fallback_fast_closed
+     - 55c2080 (layouts; RTL of 8b3264c, pins placed from the committed abstracts)
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS for all three
+     - +17.7 released, +20.5 compact, +18.0 fast (sign-off, SS)
+     - 0
+     - +9.5 released, +7.3 compact, +8.1 fast (sign-off, FF)
+     - not changed
+     - 0 in the drawn windows
+     - 127,024, 125,393 and 131,093
+     - 20,436, 20,256 and 20,774
+     - `fallback <fallback.rst>`__
+   * - fallback_recovered, fallback_compact_recovered, fallback_fast_recovered
+     - 741869d (goals of bf4d98f, fb82393 and 0aeebe4, records of c2a74d8, 741869d and dbeacff; layouts as the closed ones)
+     - leakage recovery on the closed databases, whole sign-off with ``--release`` after a ``--record`` run of the size,
+       placement and routing checks: SIGNOFF PASS (31 passed), SIGNOFF PASS (31 passed), SIGNOFF PASS (31 passed)
+     - +3.2 released, +2.8 compact, +1.8 fast (sign-off, SS)
+     - 0
+     - +9.5 released, +7.2 compact, +8.1 fast (sign-off, FF)
+     - not changed
+     - 0 in the drawn windows
+     - as the closed databases
+     - as the closed databases
+     - `fallback <fallback.rst>`__
+   * - niltava_me_recovered_ir_N, niltava_me_fast_recovered_ir_N
+     - the recovered databases above
+     - power and IR checks with the encoder's M8 straps at other phases (``make ir_phase``): over 2% at 5, 8.3 and 10.4 um
+     - not judged
+     - not judged
+     - not judged
+     - not changed
+     - not judged
+     - as the recovered databases
+     - as the recovered databases
+     - `fallback <fallback.rst>`__
