@@ -153,7 +153,7 @@ Register port     ``reg_*``       ``reg_clk``  2.0 ns  1,681.0               19.
 The mean clock arrival at the registers, which the budgets count from, is 265.2 ps for ``clk`` and 72.7 ps for ``reg_clk`` at SS, and
 176.2 ps and 46.8 ps at FF. The worst slack over the whole block is +3.0 ps of setup at SS and +8.7 ps of hold at FF in the read-back
 of the views of commit 99312d0 (make handoff), which times the netlist with the SPEF of the views. Sign-off of the recovered database
-gives R_SETUP ps of setup at SS and R_HOLD ps of hold at FF (run fallback_recovered).
+gives +3.2 ps of setup at SS and +9.5 ps of hold at FF (run fallback_recovered).
 
 The scan ports have 40% of the period of the clock that times their chain, in both modes. ``scan_en`` has no arc in the models, because
 mode func holds it at 0.

@@ -79,7 +79,7 @@ their typical-only views and are estimates.
 | Vt mix | SLVT at most 35%, RVT at least 30% | RVT 74.5%, LVT 19.0%, SLVT 6.5% of 127,024 cells (vt_census after fallback_recovered) | RVT 74.2%, LVT 19.7%, SLVT 6.0% of 125,393 cells (vt_census after fallback_compact_recovered) | RVT 71.2%, LVT 23.2%, SLVT 5.5% of 131,093 cells (vt_census after fallback_fast_recovered) |
 | Leakage at TT | at most the goal set from the closed database | 1.072 mW, goal 1.137 mW (closed 1.159 mW), fallback_recovered | 1.056 mW, goal 1.103 mW (closed 1.120 mW), fallback_compact_recovered | 1.057 mW, goal 1.109 mW (closed 1.127 mW), fallback_fast_recovered |
 | Static IR drop, nominal M8 phase | 2% per rail | 1.64% on VDD, 1.60% on VSS, 100 feed points a net, fallback_recovered (closed 1.64% and 1.61%) | 1.21% on VDD, 1.21% on VSS, fallback_compact_recovered | 1.44% on VDD, 1.46% on VSS, 100 feed points a net, fallback_fast_recovered (closed 1.44% and 1.46%), with a second set of M5 straps |
-| Static IR drop, other M8 phases | none; a placement condition | first M8 strap at 5 um: 2.18% and 2.13% (over 2%); 8.3 um: 2.34% and 2.28% (over 2%); 10.4 um: 2.36% and 2.28% (over 2%); 39.9 um: 1.73% and 1.74% (runs niltava_me_recovered_ir_N); a placement condition | 2.17% to 2.29% with three straps (compact_ir_37, compact_ir_32, layout of release 1.2); not measured on this layout | first M8 strap at 2.1 um: 1.96% and 1.97%; 8.3 um: 2.32% and 2.23% (over 2%); 10.4 um: 2.33% and 2.25% (over 2%); 39.9 um: 1.73% and 1.73% (runs niltava_me_fast_recovered_ir_N); a placement condition |
+| Static IR drop, other M8 phases | 2% per rail | first M8 strap at 5 um: 2.18% and 2.13% (over 2%); 8.3 um: 2.34% and 2.28% (over 2%); 10.4 um: 2.36% and 2.28% (over 2%); 39.9 um: 1.73% and 1.74% (runs niltava_me_recovered_ir_N); a placement condition | 2.17% to 2.29% with three straps (compact_ir_37, compact_ir_32, layout of release 1.2); not measured on this layout | first M8 strap at 2.1 um: 1.96% and 1.97%; 8.3 um: 2.32% and 2.23% (over 2%); 10.4 um: 2.33% and 2.25% (over 2%); 39.9 um: 1.73% and 1.73% (runs niltava_me_fast_recovered_ir_N); a placement condition |
 | Power at the workload (TT) | none | 70.8 mW (closed 71.2 mW), fallback_recovered | 70.2 mW, fallback_compact_recovered | 74.2 mW (closed 74.5 mW), fallback_fast_recovered |
 | DRC | no marker | 0 judged markers in 98 of 486 windows, fallback_recovered | 0 judged markers in 80 of 400 windows, fallback_compact_recovered | 0 judged markers in 98 of 486 windows, fallback_fast_recovered |
 | Frozen since the closed layout | no change | ports, logic, placement, pins, outline, clock tree and every wire on M1 to M7 unchanged (20 of 20), fallback_recovered | ports, logic, placement, pins, outline, clock tree and every wire on M1 to M7 unchanged (20 of 20), fallback_compact_recovered | ports, logic, placement, pins, outline, clock tree and every wire on M1 to M7 unchanged (20 of 20), fallback_fast_recovered |
