@@ -52,7 +52,12 @@ if {[llength $kept_gates]} {
     set_dont_touch $kept_gates
 }
 
-synthesize -effort $synth_effort -stages $hints/stages
+# A level may weigh area beside its clock
+set goal {}
+if {[info exists synth_goal]} {
+    set goal [list -goal $synth_goal]
+}
+synthesize -effort $synth_effort {*}$goal -stages $hints/stages
 write_hints $hints
 
 # Results
