@@ -1,5 +1,10 @@
 # Fast grade (clk at 833 ps in func) on the released outline: the settings that differ from the base grade, by stage
 
+# Synthesis
+# The fast netlist must fit the released core within 54% at the floorplan, so synthesis weighs area beside the
+# clock. By its own estimate it still meets 833 ps.
+set synth_goal area
+
 # Clock tree
 # Port budgets count from the mean clock arrival at the registers, so each port register gets a window against the
 # mean: {earliest latest} in ps for output-launch registers, input-capture registers, and registers that do both.
