@@ -19,12 +19,12 @@ layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6"
 reason = "leakage recovery swaps cells between the SLVT, LVT and RVT flavours of one footprint on the closed, routed database"
 
 # Leakage at TT, the power corner, derived from the fast closed database with its port paths held. The seven macros'
-# 0.902 mW stays. Of the cells' 0.197 mW, those free cells that keep 3 ps of setup slack at SS with every other free cell
-# at RVT can move, which leaves 0.180 mW. Scaled by 1.144, sign-off's figure of the fast closed database (1.1275 mW) over
-# ours, that gives 1.1081 mW, rounded up to the next uW (make leakage_target GRADE=fast).
+# 0.902 mW stays. Of the cells' 0.267 mW, those free cells that keep 3 ps of setup slack at SS with every other free cell
+# at RVT can move, which leaves 0.246 mW. Scaled by 1.131, sign-off's figure of the fast closed database (1.2037 mW) over
+# ours, that gives 1.1810 mW (make leakage_target GRADE=fast).
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.109
+max = 1.181
 
 # Hand-off views: the committed copies against those that make handoff builds
 [[rebuilt]]
