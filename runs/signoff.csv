@@ -75,7 +75,7 @@ niltava_me_fast_recovered,bench_cu_cycles,1993
 niltava_me_fast_recovered,bench_cu_interval,1678
 niltava_me_fast_recovered,bench_cu_latency,7275
 niltava_me_fast_recovered,bench_sad_columns,12
-niltava_me_fast_recovered,cell_area_um2,20774.3
+niltava_me_fast_recovered,cell_area_um2,20496.2
 niltava_me_fast_recovered,core_area_um2,44062.4
 niltava_me_fast_recovered,cu_cycle_margin,189.667
 niltava_me_fast_recovered,die_area_um2,45907.9
@@ -86,9 +86,9 @@ niltava_me_fast_recovered,max_delays_ns,14.833
 niltava_me_fast_recovered,period_ns,0.833
 niltava_me_fast_recovered,power_mw,74.5813
 niltava_me_fast_recovered,setup_slack_ns,0.003892
-niltava_me_fast_recovered,synth_cells,115990
+niltava_me_fast_recovered,synth_cells,113321
 niltava_me_fast_recovered,timed_endpoints,97918
-niltava_me_fast_recovered,wire_length_um,772232
+niltava_me_fast_recovered,wire_length_um,764684
 niltava_me_recovered,bench_cu_cycles,1993
 niltava_me_recovered,bench_cu_interval,1678
 niltava_me_recovered,bench_cu_latency,7275
