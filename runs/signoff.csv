@@ -57,20 +57,20 @@ niltava_me_fast,bench_cu_cycles,1993
 niltava_me_fast,bench_cu_interval,1678
 niltava_me_fast,bench_cu_latency,7275
 niltava_me_fast,bench_sad_columns,12
-niltava_me_fast,cell_area_um2,20774.3
+niltava_me_fast,cell_area_um2,20496.2
 niltava_me_fast,core_area_um2,44062.4
 niltava_me_fast,cu_cycle_margin,189.667
 niltava_me_fast,die_area_um2,45907.9
 niltava_me_fast,excepted_endpoints,120
 niltava_me_fast,exceptions,9
-niltava_me_fast,hold_slack_ns,0.008079
+niltava_me_fast,hold_slack_ns,0.00848
 niltava_me_fast,max_delays_ns,14.833
 niltava_me_fast,period_ns,0.833
-niltava_me_fast,power_mw,74.4711
-niltava_me_fast,setup_slack_ns,0.018027
-niltava_me_fast,synth_cells,115990
+niltava_me_fast,power_mw,75.304
+niltava_me_fast,setup_slack_ns,0.020713
+niltava_me_fast,synth_cells,113321
 niltava_me_fast,timed_endpoints,98116
-niltava_me_fast,wire_length_um,772232
+niltava_me_fast,wire_length_um,764684
 niltava_me_fast_recovered,bench_cu_cycles,1993
 niltava_me_fast_recovered,bench_cu_interval,1678
 niltava_me_fast_recovered,bench_cu_latency,7275
