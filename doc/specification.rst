@@ -1065,8 +1065,9 @@ What changes and what stays
 ---------------------------
 
 Only the period of ``clk`` in ``func`` changes, and with it the synthesis, placement, clock-tree, grid and repair results. The fast
-level's own steps are the released pins placed from the released abstract (``place_pins`` on another netlist would place them
-elsewhere), the port registers' latency windows and the second set of M5 straps below. The period is a
+level's own steps are a synthesis that weighs area beside the clock, the released pins placed from the released abstract
+(``place_pins`` on another netlist would place them elsewhere), the port registers' latency windows and the second set of M5 straps
+below. The period is a
 setting of the level. The functional constraints take it from ``CORE_PERIOD_PS`` and keep 889 ps without it. The fast sign-off passes it
 as a variable of mode ``func``, and the fast design description is the base one with that period written in. The released and compact
 levels set nothing, and read the same constraints as before. The fast level has a synthesis of its own for 833 ps and builds in
@@ -1087,11 +1088,17 @@ for 833 ps (the adder and comparator structure), SLVT on the critical cones, pla
 registers' latency windows, and the repair margins. The closed fast layout must keep at least +10 ps of setup at SS on its internal
 paths, so that leakage recovery has slack to trade.
 
-The synthesis for 833 ps gave 113,065 cells and 21,727 um2 of cell area, against 109,776 cells and 21,465 um2 for 889 ps (+3.0% and
-+1.2%), with 14.9% SLVT and 25.9% LVT against 12.7% and 22.9%. In the trial the worst setup at placement, with ideal clocks, was +16.9 ps
-(released +17.5 ps at 889 ps), on the affine MV-bit count into ``u_affine.rate``, the interpolator's column taps into ``va_part`` and
-``u_cost``'s ``term_shift``. After the tree it was +14.2 ps on the flow's placement estimate, and sign-off of the trial's routed
-layout gave +18.7 ps on internal paths, so synthesis alone took the 40.9 ps. The closed figures are in the run record.
+The first synthesis for 833 ps, of the RTL of 941a5f6, gave 113,065 cells and 21,727 um2 of cell area, against 109,776 cells and 21,465
+um2 for 889 ps (+3.0% and +1.2%), with 14.9% SLVT and 25.9% LVT against 12.7% and 22.9%. In the trial the worst setup at placement,
+with ideal clocks, was +16.9 ps (released +17.5 ps at 889 ps), on the affine MV-bit count into ``u_affine.rate``, the interpolator's
+column taps into ``va_part`` and ``u_cost``'s ``term_shift``. After the tree it was +14.2 ps on the flow's placement estimate, and
+sign-off of the trial's routed layout gave +18.7 ps on internal paths, so synthesis alone took the 40.9 ps. The closed figures are in
+the run record.
+
+The fast netlist must fit the released core, and our floorplan check allows it 52.5% to 54.0% of the core at the floorplan. With the
+RTL of commit 8b3264c (subblock-MV fallback) the balanced synthesis for 833 ps gave 115,997 cells and 22,052 um2, 54.26%, so the fast
+synthesis weighs area beside the clock. It gives 113,328 cells and 21,803 um2 (53.70%) with 15.8% SLVT, and still meets 833 ps by the
+synthesis estimate (run record "Fast grade: synthesis for area and relayout").
 
 Interfaces at 833 ps
 --------------------

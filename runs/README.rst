@@ -447,3 +447,27 @@ release commit and compared each sign-off figure with the rows that compact_clos
      - as the recovered databases
      - as the recovered databases
      - `fallback <fallback.rst>`__
+   * - fast_area_synthesis
+     - 37fcb9c (fast synthesis with the area goal; trials from a5297c4 with effort max and with the area goal)
+     - synthesis and floorplan of the fast level: 54.26% with the balanced goal, 53.96% (estimate) with effort max, 53.70% with
+       the area goal
+     - met by the synthesis estimate, with 3, 10 and 1 ps to spare
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 115,997, 114,631 and 113,328 (synthesis)
+     - 17,477.4, 17,343.1 and 17,228.2 (synthesis)
+     - `fast_area <fast_area.rst>`__
+   * - fast_area_closed
+     - 60335f5 (goal of 9784b97, records of fcd3565 and 60335f5; layout of the area-goal netlist)
+     - GDS, recovery and views; whole sign-off of the closed database with ``--record``, SIGNOFF PASS (28 passed); a ``--record``
+       run of the recovered database's size, placement and routing checks
+     - +20.7 (sign-off, SS); recovered +3.0 (flow)
+     - 0
+     - +8.5 (sign-off, FF)
+     - 4 tracks after global route, 0 after detailed route
+     - 0 in the drawn windows
+     - 127,574
+     - 20,496.2
+     - `fast_area <fast_area.rst>`__
