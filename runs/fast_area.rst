@@ -111,5 +111,5 @@ Not done here
 - The static IR drop of the fast recovered database at M8 phases other than the nominal one was not measured again on this layout. The
   figures in the run record "Subblock-MV fallback: relayout and sign-off" are those of the balanced-goal layout, with the same grid and
   the same hot spot at the source buffer macro.
-- The balanced-goal fast databases were removed from the build folder once the new ones were signed off; their records stay in the
-  run record "Subblock-MV fallback: relayout and sign-off".
+- The balanced-goal fast databases were moved out of the build folder before the relayout; their figures stay in the run record
+  "Subblock-MV fallback: relayout and sign-off".
