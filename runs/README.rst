@@ -471,3 +471,14 @@ release commit and compared each sign-off figure with the rows that compact_clos
      - 127,574
      - 20,496.2
      - `fast_area <fast_area.rst>`__
+   * - niltava_me_fast_recovered_ir_10.4 (present fast layout)
+     - 60335f5 (the fast recovered database of run fast_area_closed)
+     - power and IR checks with the first M8 strap at 10.4 um (``make ir_phase``): 2.34% on VDD and 2.25% on VSS, over 2%
+     - not judged
+     - not judged
+     - not judged
+     - not changed
+     - not judged
+     - as the recovered database
+     - as the recovered database
+     - `fast_area <fast_area.rst>`__

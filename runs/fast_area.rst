@@ -105,11 +105,24 @@ at SS), inside both limits. ``make GRADE=fast lef_compare`` passed on the new ab
 GRADE=fast port_timing`` on the new views (commit a40623b) gave, in ps of setup at SS and hold at FF: refill 47.1 and 21.9, commands
 103.0 and 29.4, source 155.3 and 25.4, results 126.3 and 45.5, register port 1,635.6 and 20.1.
 
+Static IR drop at the M8 phase of 10.4 um
+------------------------------------------
+
+``make ir_phase IR_FIRST_Y=10.4 IR_CONFIG=signoff/niltava_me_fast_recovered.toml GRADE=fast`` (run niltava_me_fast_recovered_ir_10.4,
+pinned to five cores beside the sign-off runs of run release_1_4) ran sign-off's power and IR checks on the recovered database::
+
+    FAIL  ir           0 of 2 items passed, 2552 s
+            fail drop/VDD: 2.3426 % (at most 2), 16.4 mV at u_src.u_src_buf.u_macro (10.412, 107.424)
+            fail drop/VSS: 2.2533 % (at most 2), 15.8 mV at u_src.u_src_buf.u_macro (10.412, 107.04)
+
+The balanced-goal layout gave 2.33% and 2.25% at this phase, so the miss and its placement condition stand as before. The same run's
+power check gave 74.89 mW at the workload and 1.1006 mW of leakage at TT for the recovered database.
+
 Not done here
 -------------
 
-- The static IR drop of the fast recovered database at M8 phases other than the nominal one was not measured again on this layout. The
-  figures in the run record "Subblock-MV fallback: relayout and sign-off" are those of the balanced-goal layout, with the same grid and
-  the same hot spot at the source buffer macro.
+- Of the M8 phases other than the nominal one, only the worst, with the first strap at 10.4 um, was measured again on the fast
+  recovered database (below). The figures of the other phases in the run record "Subblock-MV fallback: relayout and sign-off" are
+  those of the balanced-goal layout, with the same grid and the same hot spot at the source buffer macro.
 - The balanced-goal fast databases were moved out of the build folder before the relayout; their figures stay in the run record
   "Subblock-MV fallback: relayout and sign-off".
