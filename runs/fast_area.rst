@@ -9,12 +9,12 @@ The released and compact levels were not laid out again.
 Cause
 -----
 
-The check failed on both fast layouts with "utilization FAIL floorplan utilisation 54.26%, target 52.5% to 54.0%". The fast netlist
-of the RTL of commit 8b3264c had 115,997 cells and 22,052.0 um2 of cell area. A synthesis of the RTL before the change (commit 2eae254)
-with the same script gave 113,065 cells and 21,727.5 um2, 53.52% at the floorplan as in release 1.3. (Synthesis areas here include
-the seven macros' 4,574.6 um2.) So the change added 324.5 um2 to
-the fast netlist, twice the 167 um2 (0.38 points) that it added to the base grade's, although it adds only 51 registers and the
-multiplexers of eight 25-bit sums in ``me_affine_mv``. The growth by unit shows why:
+The check failed on both fast layouts with "utilization FAIL floorplan utilisation 54.26%, target 52.5% to 54.0%". The fast netlist of
+the RTL of commit 8b3264c had 115,997 cells and 22,052.0 um2 of cell area. A synthesis of the RTL before the change (commit 2eae254)
+with the same script gave 113,065 cells and 21,727.5 um2, 53.52% at the floorplan as in release 1.3. (Synthesis areas here include the
+seven macros' 4,574.6 um2.) So the change added 324.5 um2 to the fast netlist, twice the 167 um2 (0.38 points) that it added to the
+base grade's, although it adds only 51 registers and the multiplexers of eight 25-bit sums in ``me_affine_mv``. The growth by unit
+shows why:
 
 ==============  ============  ============  ==========
 Unit            2eae254 um2   8b3264c um2   Change
@@ -25,10 +25,10 @@ Unit            2eae254 um2   8b3264c um2   Change
 other units     5,152.7       5,160.8       +8.1
 ==============  ============  ============  ==========
 
-The interpolator's RTL did not change, yet it grew by 104.8 um2, and the SLVT share of the netlist rose from 14.9% to 18.3%. A change
-of the text lets synthesis draw the whole netlist again, and the balanced goal spent area wherever its estimate found a little more
-slack to win: it met 833 ps with 3 ps to spare by its own estimate, where the netlist of 2eae254 had 1 ps. The larger netlist, not the
-outline or the band, is the cause, so the repair is in the fast synthesis.
+The interpolator's RTL did not change, yet it grew by 104.8 um2, and the SLVT share of the netlist rose from 14.9% to 18.3%. Any
+change of the text lets synthesis draw the whole netlist anew, and this draw met 833 ps with 3 ps to spare by the synthesis estimate,
+where the netlist of 2eae254 had 1 ps, at more area and more SLVT. The larger netlist, not the outline or the band, is the cause, so
+the repair is in the fast synthesis.
 
 Synthesis trials
 ----------------
@@ -78,11 +78,11 @@ All in this checkout, ``signoff run -j 4``, pinned to cores of their own:
 - fast_area_closed_power (``--only power --out build/signoff/fast_closed_power``) on the closed database gave leakage_power_mw =
   1.2037 and power_mw = 75.30, against 1.1275 and 74.47 for the balanced-goal closed database. ``make GRADE=fast leakage_target`` with
   that report derived a goal of 1.181 mW for the recovered database (commit 9784b97), before the recovery ran.
-- fast_area_closed (``--record``, ``build/signoff/niltava_me_fast``) on the closed database: "SIGNOFF PASS niltava_me_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
-  faults, record", with +20.7 ps of setup at SS and +8.5 ps of hold at FF (before: +18.0 and +8.1 ps), static IR drop 1.43% on VDD
-  and 1.45% on VSS at the nominal phase (1.44% and 1.46%), port registers within 27.4 ps of the mean at SS (limit 41.7 ps), clock-pin
-  slew 39.7 ps at TT, 75.30 mW at the workload and 1.2037 mW of leakage at TT, and 0 judged DRC markers in 98 of 486 windows. Its 18
-  figures were committed in 60335f5.
+- fast_area_closed (``--record``, ``build/signoff/niltava_me_fast``) on the closed database: "SIGNOFF PASS niltava_me_fast: 28 passed;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record", with +20.7 ps of setup at SS and +8.5 ps of hold at FF (before:
+  +18.0 and +8.1 ps), static IR drop 1.43% on VDD and 1.45% on VSS at the nominal phase (1.44% and 1.46%), port registers within 27.4
+  ps of the mean at SS (limit 41.7 ps), clock-pin slew 39.7 ps at TT, 75.30 mW at the workload and 1.2037 mW of leakage at TT, and 0
+  judged DRC markers in 98 of 486 windows. Its 18 figures were committed in 60335f5.
 - fast_area_recovered_record (``--record --only size,placement,routing --out build/signoff/record_fast_recovered``) on the recovered
   database, whose synthesised cell count moved by 2.3% from the record: SIGNOFF PARTIAL, size, placement and routing passed; its
   figures were committed in fcd3565.
