@@ -11,11 +11,13 @@ We hand over the leakage-recovered databases laid out from the RTL of commit 8b3
 H.266 8.5.5.9 (specification, Subblock MVs): the released outline, the compact outline of the section Compact outline and the 1.2 GHz
 speed grade of the section 1.2 GHz speed grade. Each is its closed layout with logic cells moved toward RVT, and its placement, wires,
 pins and clock tree are those of the closed layout. Every pin is placed as in the abstract of release 1.3, so the three abstracts are
-unchanged; the Liberty models are new. The whole sign-off of each closed database and of each recovered one with the release bars
-ended SIGNOFF PASS (runs fallback_closed, fallback_recovered, fallback_compact_closed, fallback_compact_recovered,
-fallback_fast_closed and fallback_fast_recovered, ``runs/fallback.rst``). Releases 1.1 to 1.3 (``runs/release_1_1.rst`` to
-``runs/release_1_3.rst``) carry the same abstracts and the RTL before that change. Each figure below names the run or the make target
-that produced it.
+unchanged; the Liberty models are new. The fast grade's netlist is synthesised with an area goal since commit 37fcb9c. The whole
+sign-off of each released and compact database, closed and recovered with the release bars, ended SIGNOFF PASS in runs made one by one
+(fallback_closed, fallback_recovered, fallback_compact_closed and fallback_compact_recovered, ``runs/fallback.rst``), and so did that
+of the fast closed database (fast_area_closed, ``runs/fast_area.rst``). The fast recovered database has no sign-off verdict yet. A
+clean checkout of commit 60335f5 rebuilt all six DEFs byte for byte (run release_1_4), but the six have not yet passed one ``make
+signoff`` together. Releases 1.1 to 1.3 (``runs/release_1_1.rst`` to ``runs/release_1_3.rst``) carry the same abstracts and the RTL
+before the fallback change. Each figure below names the run or the make target that produced it.
 
 Outline and pins
 ================
@@ -266,7 +268,8 @@ Units of 170.37 um abutted in a column drift by 10.37 um of M8 phase a unit, so 
 pitch. ``make ir_phase IR_FIRST_Y=N`` runs sign-off's power and IR checks with the feed points of the phase whose first M8 strap is at
 y = N um of the unit (``scripts/feed_points.py``; a strap feeds the M7 straps where it crosses them, from y = 2.151 to 168.219 um, so a
 first strap at 2.2 to 8.2 um gives five straps and 125 points a net). These are the phases measured on the recovered databases of the
-released and fast levels:
+released and fast levels. The fast rows at 2.1, 8.3 and 39.9 um were measured on the fast layout before its synthesis took the area
+goal, which has the same grid and the same hot spot, and not again on the present one:
 
 .. list-table::
    :header-rows: 1
@@ -293,15 +296,15 @@ released and fast levels:
    * - fast
      - 10.4
      - 10.4, 50.4, 90.4, 130.4
-     - 2.33% (over 2%)
+     - 2.34% (over 2%)
      - 2.25% (over 2%)
-     - u_src.u_src_buf.u_macro (10.412, 107.04), niltava_me_fast_recovered_ir_10.4
+     - u_src.u_src_buf.u_macro (10.412, 107.04), niltava_me_fast_recovered_ir_10.4 (present layout; 2.33% and 2.25% before)
    * - fast
      - 20
      - 20, 60, 100, 140
-     - 1.44%
-     - 1.46%
-     - input13099 (103.491, 167.94), fallback_fast_recovered
+     - 1.43%
+     - 1.45%
+     - input13229 (103.761, 167.94), fast_area_closed (closed database)
    * - fast
      - 39.9
      - 39.9, 79.9, 119.9, 159.9
@@ -457,8 +460,9 @@ The fast unit (level ``niltava_me_fast``) is the same RTL synthesised and closed
 the same slow corner and with the same budgets, and then leakage-recovered. It is a drop-in for the released unit: same die, same
 pins, same supply straps, the cell name ``niltava_me``. Its recovered database is handed over with the views named
 ``niltava_me_fast*`` (``build/niltava_me_fast_views/``, and under ``views/`` the LEF and the SS and FF Liberty models). A chip uses one
-grade, because both define the cell ``niltava_me``. Figures in this section come from runs fallback_fast_closed and
-fallback_fast_recovered (``runs/fallback.rst``) and from the views built from the recovered database, as each row names.
+grade, because both define the cell ``niltava_me``. Figures in this section come from runs fast_area_closed (closed database,
+``runs/fast_area.rst``), the power and IR run niltava_me_fast_recovered_ir_10.4 and the recovery's own reports (recovered database,
+whose whole sign-off had not ended at this commit) and from the views built from the recovered database, as each row names.
 
 ===========  ===========  ==================  ==========  =======================
 Clock        Port         Mode func           Mode shift  Relation
@@ -486,52 +490,53 @@ supply pins are the released ones.
      - Value
      - Source
    * - Static IR drop at the nominal phase (the released feed points)
-     - 1.44% on VDD, 1.46% on VSS, margins 0.56 and 0.54 points
-     - fallback_fast_recovered (closed 1.44% and 1.46%, fallback_fast_closed)
+     - 1.43% on VDD, 1.45% on VSS on the closed database; the recovered one is not measured at this phase yet
+     - fast_area_closed
    * - Static IR drop at other M8 phases
-     - over 2% with the first M8 strap at 8.3 and 10.4 um (section M8 phase)
-     - fallback_ir runs (``make ir_phase GRADE=fast``)
+     - 2.34% and 2.25% with the first M8 strap at 10.4 um (section M8 phase); over 2% at 8.3 um too on the fast layout before the
+       area goal
+     - niltava_me_fast_recovered_ir_10.4 (``make ir_phase GRADE=fast``)
    * - ``clk`` insertion at SS, TT, FF
-     - 283, 220, 188 ps
-     - clock-tree script after fallback_fast_recovered (the recovery leaves the tree alone)
+     - 303, 236, 201 ps
+     - clock-tree script after fast_area_closed (the recovery leaves the tree alone)
    * - ``clk`` skew at SS, TT, FF
-     - 46, 35, 30 ps
-     - clock-tree script after fallback_fast_recovered
+     - 56, 44, 38 ps
+     - clock-tree script after fast_area_closed
    * - Setup at SS, hold at FF, recovered database
-     - +1.8 ps, +8.1 ps (closed +18.0 ps, +8.1 ps)
-     - fallback_fast_recovered, fallback_fast_closed
+     - +3.0 ps, +8.2 ps by the flow's own timer after the recovery (closed +20.7 ps, +8.5 ps by sign-off)
+     - the recovery's report, fast_area_closed
    * - Power at the workload, recovered database
-     - 74.2 mW (closed 74.5 mW, 43.6 mW of it on the seven SRAMs, 7.84 mW on the clock network)
-     - fallback_fast_recovered, fallback_fast_closed
-   * - Leakage at TT, recovered database (goal at most 1.109 mW)
-     - 1.057 mW (closed 1.127 mW)
-     - fallback_fast_recovered, fallback_fast_closed
+     - 74.9 mW (closed 75.3 mW, 43.6 mW of it on the seven SRAMs, 8.33 mW on the clock network)
+     - niltava_me_fast_recovered_ir_10.4, fast_area_closed
+   * - Leakage at TT, recovered database (goal at most 1.181 mW)
+     - 1.101 mW (closed 1.204 mW)
+     - niltava_me_fast_recovered_ir_10.4, fast_area_closed
    * - Vt census, recovered layout (SLVT at most 35%, RVT at least 30%)
-     - RVT 71.2%, LVT 23.2%, SLVT 5.5% of 131,093 cells
-     - vt_census after fallback_fast_recovered
+     - RVT 70.4%, LVT 21.8%, SLVT 7.9% of 127,574 cells
+     - the recovery's census
    * - Clock-pin slew at TT (limit 60 ps)
-     - 34.8 ps
-     - fallback_fast_recovered
+     - 39.7 ps on the closed layout (the recovery leaves the tree alone)
+     - fast_area_closed
 
-The port timing of the fast views, from ``make port_timing GRADE=fast`` on the views committed in 99312d0 (the recovered database,
+The port timing of the fast views, from ``make port_timing GRADE=fast`` on the views committed in a40623b (the recovered database,
 whose recovery keeps every cell on a port path at its closed threshold), with the same top and budgets as above and ``clk`` at 833 ps:
 
 ================  ==============  ===========  ======  ====================  ===================
 Interface         Ports           Clock        Budget  Setup slack SS (ps)   Hold slack FF (ps)
 ================  ==============  ===========  ======  ====================  ===================
-Window refill     ``refill_*``    ``clk``      480 ps  40.5                  30.1
-Commands          ``cmd_*``       ``clk``      355 ps  76.3                  37.6
-Source samples    ``src_*``       ``clk``      355 ps  128.8                 40.9
-Results           ``res_*``       ``clk``      400 ps  81.3                  40.6
-Register port     ``reg_*``       ``reg_clk``  2.0 ns  1,607.5               19.4
+Window refill     ``refill_*``    ``clk``      480 ps  47.1                  21.9
+Commands          ``cmd_*``       ``clk``      355 ps  103.0                 29.4
+Source samples    ``src_*``       ``clk``      355 ps  155.3                 25.4
+Results           ``res_*``       ``clk``      400 ps  126.3                 45.5
+Register port     ``reg_*``       ``reg_clk``  2.0 ns  1,635.6               20.1
 ================  ==============  ===========  ======  ====================  ===================
 
-The mean clock arrival at the registers, which the budgets count from, is 251.9 ps for ``clk`` and 67.3 ps for ``reg_clk`` at SS, and
-167.8 ps and 43.6 ps at FF. At 833 ps every interface keeps more than the +10 ps that the specification asks of internal paths.
+The mean clock arrival at the registers, which the budgets count from, is 260.9 ps for ``clk`` and 81.1 ps for ``reg_clk`` at SS, and
+173.9 ps and 52.3 ps at FF. At 833 ps every interface keeps more than the +10 ps that the specification asks of internal paths.
 
 The latency windows of the fast tree place the port registers that launch an output from 15 ps early to on time, and those that capture
 an input from on time to 15 ps late, against the mean arrival (specification, 1.2 GHz speed grade). Registers behind a clock gate keep
-their place; sign-off's clocks check puts every port register within 14.7 ps of the mean at SS (run fallback_fast_recovered) (limit
+their place; sign-off's clocks check puts every port register within 27.4 ps of the mean at SS (run fast_area_closed) (limit
 41.7 ps).
 
 Estimates and open items

@@ -482,3 +482,15 @@ release commit and compared each sign-off figure with the rows that compact_clos
      - as the recovered database
      - as the recovered database
      - `fast_area <fast_area.rst>`__
+   * - release_1_4
+     - 60335f5 (all six databases)
+     - GDS of all six levels from a clean checkout, the same DEFs byte for byte; SIGNOFF PASS for the released and compact closed
+       databases (29 passed each); stopped after those two of its six sign-offs
+     - +17.7 released, +20.5 compact (sign-off, SS)
+     - 0
+     - +9.5 released, +7.3 compact (sign-off, FF)
+     - not changed
+     - 0 in the drawn windows
+     - as the working checkout
+     - as the working checkout
+     - `release_1_4 <release_1_4.rst>`__
