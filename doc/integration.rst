@@ -12,12 +12,12 @@ H.266 8.5.5.9 (specification, Subblock MVs): the released outline, the compact o
 speed grade of the section 1.2 GHz speed grade. Each is its closed layout with logic cells moved toward RVT, and its placement, wires,
 pins and clock tree are those of the closed layout. Every pin is placed as in the abstract of release 1.3, so the three abstracts are
 unchanged; the Liberty models are new. The fast grade's netlist is synthesised with an area goal since commit 37fcb9c. The whole
-sign-off of each released and compact database, closed and recovered with the release bars, ended SIGNOFF PASS in runs made one by one
-(fallback_closed, fallback_recovered, fallback_compact_closed and fallback_compact_recovered, ``runs/fallback.rst``), and so did that
-of the fast closed database (fast_area_closed, ``runs/fast_area.rst``). The fast recovered database has no sign-off verdict yet. A
-clean checkout of commit 60335f5 rebuilt all six DEFs byte for byte (run release_1_4), but the six have not yet passed one ``make
-signoff`` together. Releases 1.1 to 1.3 (``runs/release_1_1.rst`` to ``runs/release_1_3.rst``) carry the same abstracts and the RTL
-before the fallback change. Each figure below names the run or the make target that produced it.
+sign-off of each closed database and of each recovered one with the release bars ended SIGNOFF PASS, each in a run of its own
+(fallback_closed, fallback_recovered, fallback_compact_closed and fallback_compact_recovered, ``runs/fallback.rst``; fast_area_closed
+and fast_area_recovered, ``runs/fast_area.rst``). A clean checkout of commit 60335f5 rebuilt all six DEFs byte for byte (run
+release_1_4), but the six have not yet passed one ``make signoff`` together. Releases 1.1 to 1.3 (``runs/release_1_1.rst`` to
+``runs/release_1_3.rst``) carry the same abstracts and the RTL before the fallback change. Each figure below names the run or the make
+target that produced it.
 
 Outline and pins
 ================
@@ -304,7 +304,7 @@ goal, which has the same grid and the same hot spot, and not again on the presen
      - 20, 60, 100, 140
      - 1.43%
      - 1.45%
-     - input13229 (103.761, 167.94), fast_area_closed (closed database)
+     - input13229 (103.761, 167.94), fast_area_recovered
    * - fast
      - 39.9
      - 39.9, 79.9, 119.9, 159.9
@@ -461,8 +461,8 @@ the same slow corner and with the same budgets, and then leakage-recovered. It i
 pins, same supply straps, the cell name ``niltava_me``. Its recovered database is handed over with the views named
 ``niltava_me_fast*`` (``build/niltava_me_fast_views/``, and under ``views/`` the LEF and the SS and FF Liberty models). A chip uses one
 grade, because both define the cell ``niltava_me``. Figures in this section come from runs fast_area_closed (closed database,
-``runs/fast_area.rst``), the power and IR run niltava_me_fast_recovered_ir_10.4 and the recovery's own reports (recovered database,
-whose whole sign-off had not ended at this commit) and from the views built from the recovered database, as each row names.
+``runs/fast_area.rst``) and fast_area_recovered (recovered database) and from the views built from the recovered database, as each
+row names.
 
 ===========  ===========  ==================  ==========  =======================
 Clock        Port         Mode func           Mode shift  Relation
@@ -490,8 +490,8 @@ supply pins are the released ones.
      - Value
      - Source
    * - Static IR drop at the nominal phase (the released feed points)
-     - 1.43% on VDD, 1.45% on VSS on the closed database; the recovered one is not measured at this phase yet
-     - fast_area_closed
+     - 1.43% on VDD, 1.45% on VSS
+     - fast_area_recovered (closed 1.43% and 1.45%, fast_area_closed)
    * - Static IR drop at other M8 phases
      - 2.34% and 2.25% with the first M8 strap at 10.4 um (section M8 phase); over 2% at 8.3 um too on the fast layout before the
        area goal
@@ -503,20 +503,20 @@ supply pins are the released ones.
      - 56, 44, 38 ps
      - clock-tree script after fast_area_closed
    * - Setup at SS, hold at FF, recovered database
-     - +3.0 ps, +8.2 ps by the flow's own timer after the recovery (closed +20.7 ps, +8.5 ps by sign-off)
-     - the recovery's report, fast_area_closed
+     - +4.8 ps, +8.5 ps (closed +20.7 ps, +8.5 ps)
+     - fast_area_recovered, fast_area_closed
    * - Power at the workload, recovered database
      - 74.9 mW (closed 75.3 mW, 43.6 mW of it on the seven SRAMs, 8.33 mW on the clock network)
-     - niltava_me_fast_recovered_ir_10.4, fast_area_closed
+     - fast_area_recovered, fast_area_closed
    * - Leakage at TT, recovered database (goal at most 1.181 mW)
      - 1.101 mW (closed 1.204 mW)
-     - niltava_me_fast_recovered_ir_10.4, fast_area_closed
+     - fast_area_recovered, fast_area_closed
    * - Vt census, recovered layout (SLVT at most 35%, RVT at least 30%)
      - RVT 70.4%, LVT 21.8%, SLVT 7.9% of 127,574 cells
-     - the recovery's census
+     - vt_census after fast_area_recovered
    * - Clock-pin slew at TT (limit 60 ps)
-     - 39.7 ps on the closed layout (the recovery leaves the tree alone)
-     - fast_area_closed
+     - 39.7 ps
+     - fast_area_recovered
 
 The port timing of the fast views, from ``make port_timing GRADE=fast`` on the views committed in a40623b (the recovered database,
 whose recovery keeps every cell on a port path at its closed threshold), with the same top and budgets as above and ``clk`` at 833 ps:
@@ -536,7 +536,7 @@ The mean clock arrival at the registers, which the budgets count from, is 260.9 
 
 The latency windows of the fast tree place the port registers that launch an output from 15 ps early to on time, and those that capture
 an input from on time to 15 ps late, against the mean arrival (specification, 1.2 GHz speed grade). Registers behind a clock gate keep
-their place; sign-off's clocks check puts every port register within 27.4 ps of the mean at SS (run fast_area_closed) (limit
+their place; sign-off's clocks check puts every port register within 27.4 ps of the mean at SS (run fast_area_recovered) (limit
 41.7 ps).
 
 Estimates and open items

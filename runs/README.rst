@@ -494,3 +494,14 @@ release commit and compared each sign-off figure with the rows that compact_clos
      - as the working checkout
      - as the working checkout
      - `release_1_4 <release_1_4.rst>`__
+   * - fast_area_recovered
+     - 60335f5 (the recovered database of the area-goal netlist)
+     - leakage recovery on the closed database, whole sign-off with ``--release``: SIGNOFF PASS (31 passed)
+     - +4.8 (sign-off, SS)
+     - 0
+     - +8.5 (sign-off, FF)
+     - not changed
+     - 0 in the drawn windows
+     - 127,574
+     - 20,496.2
+     - `fast_area <fast_area.rst>`__

@@ -87,7 +87,23 @@ All in this checkout, ``signoff run -j 4``, pinned to cores of their own:
   database, whose synthesised cell count moved by 2.3% from the record: SIGNOFF PARTIAL, size, placement and routing passed; its
   figures were committed in fcd3565.
 
-The recovered database's sign-off with the release bars is part of run release_1_4 (run record "Release 1.4").
+- fast_area_recovered (``--release``, ``build/signoff/niltava_me_fast_recovered``) on the recovered database, 07:32 to 09:27 UTC:
+  "SIGNOFF PASS niltava_me_fast_recovered: 31 passed; not applicable: antenna, levels, faults", with +4.8 ps of setup at SS and
+  +8.5 ps of hold at FF (before: +1.8 and +8.1 ps), static IR drop 1.43% on VDD and 1.45% on VSS at the nominal phase (1.44% and
+  1.46%), 74.89 mW at the workload, leakage 1.1006 mW at TT against its goal of 1.181 mW (before 1.057 mW against 1.109 mW), frozen
+  20 of 20, record 20 of 20 and mutants 28 of 30 and 20 of 20 with the survivors 3 and 15.
+
+The project's checks on the recovered layout (the targets of ``make GRADE=fast checks_recovered``, the clock-tree check after the run
+above, whose report names its SPEF)::
+
+    scan_shift PASS 16 chains, 1856 shift cycles on build/niltava_me_fast_recovered/6_final.v
+    xprop PASS no control output unknown in 1600 core cycles after reset, cmd_ready rose, STATUS read 0x00020000, on build/niltava_me_fast_recovered/6_final.v
+    clock_gates PASS 12 runs on build/niltava_me_fast_recovered/6_final.v, 10344 idle cycles and 33 searches without the interpolator checked
+    clock_tree PASS clk insertion SS 303 TT 236 FF 201 ps (at most 350), skew SS 56 TT 44 FF 38 ps (at most 80), ...
+    vt_census PASS 127574 cells, RVT 70.4% (at least 30), LVT 21.8%, SLVT 7.9% (at most 35) in build/niltava_me_fast_recovered/6_final.v
+    utilization PASS niltava_me_fast floorplan 53.70% (target 52.5% to 54.0%), aspect 1.598, 3_place.odb 54.68%, 6_final.def 56.90%
+
+The RTL runs of xprop and clock_gates passed as on the closed layout.
 
 The project's checks on the closed layout (``make GRADE=fast checks``)::
 

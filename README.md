@@ -51,50 +51,50 @@ the CU centre (specification, Subblock MVs). Releases 1.1 to 1.3 derive each sub
 every set, so they score such sets with the wrong prediction. Every pin is placed from the committed abstracts, so
 the three abstracts are those of release 1.3 and only the Liberty models differ. The fast grade synthesises with an
 area goal, so that its netlist fills the released core to 53.70% at the floorplan, inside the 52.5% to 54.0% that
-our utilization check allows it (`runs/fast_area.rst`). SIGNOFF PASS stands for the released and compact closed and
-recovered databases, from runs made one by one in this checkout (fallback_closed, fallback_compact_closed,
-fallback_recovered and fallback_compact_recovered, `runs/fallback.rst`), and for the fast closed database (run
-fast_area_closed, `runs/fast_area.rst`), and the project's checks pass on those five layouts. The fast recovered
-database has no sign-off verdict yet: run fast_area_recovered had not ended at this commit. The present databases
-are therefore **not signed off**: that needs one `make signoff` from a clean checkout with SIGNOFF PASS at every
-level and every project check passing. Run release_1_4, that command on a clean checkout of 60335f5, rebuilt all
-six DEFs byte for byte as in this checkout and gave SIGNOFF PASS for the released and compact closed databases, and
-was stopped before its other four sign-offs (`runs/release_1_4.rst`). The static IR drop of the released and fast
-units passes 2% when the encoder's M8 straps land at some other phases, so the integration notes make the nominal
-phase a placement condition for them too (below).
+our utilization check allows it (`runs/fast_area.rst`). Each of the six has SIGNOFF PASS from a sign-off run of its
+own in this checkout: the released and compact closed and recovered databases in runs fallback_closed,
+fallback_recovered, fallback_compact_closed and fallback_compact_recovered (`runs/fallback.rst`), the fast closed
+database in run fast_area_closed and the fast recovered one with the release bars in run fast_area_recovered
+(`runs/fast_area.rst`), and the project's checks pass on all six layouts. They are **not signed off** as a design,
+because that needs one `make signoff` from a clean checkout with SIGNOFF PASS at every level. Run release_1_4, that
+command on a clean checkout of 60335f5, rebuilt all six DEFs byte for byte as in this checkout and gave SIGNOFF
+PASS for the released and compact closed databases, and was stopped before its other four sign-offs
+(`runs/release_1_4.rst`). The static IR drop of the released and fast units passes 2% when the encoder's M8 straps
+land at some other phases, so the integration notes make the nominal phase a placement condition for them too
+(below).
 
 ## Targets and results
 
 Figures of the released and compact levels are those of their recovered databases from runs fallback_recovered and
 fallback_compact_recovered, with the closed figures from fallback_closed and fallback_compact_closed, and the
 project's checks after them (`runs/fallback.rst`). Those of the fast level come from run fast_area_closed and the
-checks after it (`runs/fast_area.rst`) and from the recovery's own reports for its recovered database. Another run
-is named where it applies. The fast recovered database has no sign-off verdict yet, so its column gives the flow's
-own figures or those of the closed layout where a row says so. The layouts are those that the files of commit
-60335f5 build. Paths through the SRAMs rest on their typical-only views and are estimates.
+checks after it (`runs/fast_area.rst`) and from fast_area_recovered for its recovered database. Another run is
+named where it applies. The layouts are those that the files of commit 60335f5 build (`make -q final recover
+handoff` finds nothing out of date on any level). Paths through the SRAMs rest on their typical-only views and are
+estimates.
 
 | Target | Limit | Released (`niltava_me_recovered`) | Compact (`niltava_me_compact_recovered`) | Fast (`niltava_me_fast_recovered`) |
 |---|---|---|---| --- |
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV) | 889 ps (fast grade 833 ps) | worst slack +3.2 ps in func and shift (closed layout +17.7 ps), fallback_recovered, fallback_closed | +2.8 ps (closed layout +20.5 ps), fallback_compact_recovered, fallback_compact_closed | 833 ps: +20.7 ps on the closed layout, fast_area_closed; recovered +3.0 ps by the flow's own timer, not yet signed off (run fast_area_recovered had not ended at this commit) |
-| Hold at FF (and every corner) | 0 ps | +9.5 ps at FF, +15.9 ps at TT, +25.3 ps at SS, fallback_recovered | +7.2 ps at FF, +15.9 ps at TT, +20.7 ps at SS, fallback_compact_recovered | +8.5 ps at FF, +15.3 ps at TT, +25.2 ps at SS on the closed layout, fast_area_closed; recovered +8.2 ps at FF by the flow's own timer |
-| Register clock, scan shift | 4.0 ns async, 10 ns | met in func and shift at SS, TT and FF, fallback_recovered | the same, fallback_compact_recovered | met in func and shift at SS, TT and FF on the closed layout, fast_area_closed |
-| Uncertainty setup, hold | 27 ps, 8 ps | in the SDC of both modes; sdc check passes, fallback_recovered | the same SDC; sdc check passes, fallback_compact_recovered | the same SDC with clk at 833 ps (CORE_PERIOD_PS); sdc check passes, fast_area_closed |
-| Port budgets (refill, cmd/src, res, reg) | 480, 355, 400, 2000 ps | sdc and clocks checks pass, port registers within 20.2 ps of the mean (limit 44.5), fallback_recovered; the views leave +53.6 ps of setup at SS (refill) and +19.5 ps of hold at FF (register port) (make port_timing, views of 99312d0) | sdc and clocks checks pass, port registers within 14.9 ps of the mean (limit 44.5); the views leave +69.6 ps and +21.2 ps (refill both) (make port_timing, views of 99312d0) | sdc and clocks checks pass on the closed layout, port registers within 27.4 ps of the mean (limit 41.7), fast_area_closed; the views of the recovered database leave +47.1 ps of setup at SS (refill) and +20.1 ps of hold at FF (register port) (make port_timing GRADE=fast, views of a40623b) |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV) | 889 ps (fast grade 833 ps) | worst slack +3.2 ps in func and shift (closed layout +17.7 ps), fallback_recovered, fallback_closed | +2.8 ps (closed layout +20.5 ps), fallback_compact_recovered, fallback_compact_closed | 833 ps: +4.8 ps (closed layout +20.7 ps), fast_area_recovered, fast_area_closed |
+| Hold at FF (and every corner) | 0 ps | +9.5 ps at FF, +15.9 ps at TT, +25.3 ps at SS, fallback_recovered | +7.2 ps at FF, +15.9 ps at TT, +20.7 ps at SS, fallback_compact_recovered | +8.5 ps at FF, +15.2 ps at TT, +26.8 ps at SS (closed +8.5 ps at FF), fast_area_recovered |
+| Register clock, scan shift | 4.0 ns async, 10 ns | met in func and shift at SS, TT and FF, fallback_recovered | the same, fallback_compact_recovered | the same, fast_area_recovered |
+| Uncertainty setup, hold | 27 ps, 8 ps | in the SDC of both modes; sdc check passes, fallback_recovered | the same SDC; sdc check passes, fallback_compact_recovered | the same SDC with clk at 833 ps (CORE_PERIOD_PS); sdc check passes, fast_area_recovered |
+| Port budgets (refill, cmd/src, res, reg) | 480, 355, 400, 2000 ps | sdc and clocks checks pass, port registers within 20.2 ps of the mean (limit 44.5), fallback_recovered; the views leave +53.6 ps of setup at SS (refill) and +19.5 ps of hold at FF (register port) (make port_timing, views of 99312d0) | sdc and clocks checks pass, port registers within 14.9 ps of the mean (limit 44.5); the views leave +69.6 ps and +21.2 ps (refill both) (make port_timing, views of 99312d0) | sdc and clocks checks pass, port registers within 27.4 ps of the mean (limit 41.7), fast_area_recovered; the views leave +47.1 ps of setup at SS (refill) and +20.1 ps of hold at FF (register port) (make port_timing GRADE=fast, views of a40623b) |
 | Clock insertion, skew (clk) | 350 ps, 80 ps | 304, 239, 207 ps and 47, 37, 36 ps at SS, TT, FF (clock-tree script after fallback_recovered) | 276, 213, 180 ps and 45, 34, 29 ps at SS, TT, FF (clock-tree script after fallback_compact_recovered) | 303, 236, 201 ps and 56, 44, 38 ps at SS, TT, FF (clock-tree script after fast_area_closed; the recovery leaves the tree alone) |
-| Clock-pin slew at TT | 60 ps | 35.4 ps, fallback_recovered | 35.3 ps, fallback_compact_recovered | 39.7 ps on the closed layout, fast_area_closed |
-| Vt mix | SLVT at most 35%, RVT at least 30% | RVT 74.5%, LVT 19.0%, SLVT 6.5% of 127,024 cells (vt_census after fallback_recovered) | RVT 74.2%, LVT 19.7%, SLVT 6.0% of 125,393 cells (vt_census after fallback_compact_recovered) | RVT 70.4%, LVT 21.8%, SLVT 7.9% of 127,574 cells after recovery (the recovery's census); closed RVT 55.8%, SLVT 16.7% (vt_census after fast_area_closed) |
-| Leakage at TT | at most the goal set from the closed database | 1.072 mW, goal 1.137 mW (closed 1.159 mW), fallback_recovered | 1.056 mW, goal 1.103 mW (closed 1.120 mW), fallback_compact_recovered | 1.101 mW, goal 1.181 mW (closed 1.204 mW), by sign-off's power check in run niltava_me_fast_recovered_ir_10.4; fast_area_closed |
-| Static IR drop, nominal M8 phase | 2% per rail | 1.64% on VDD, 1.60% on VSS, 100 feed points a net, fallback_recovered (closed 1.64% and 1.61%) | 1.21% on VDD, 1.21% on VSS, fallback_compact_recovered | 1.43% on VDD, 1.45% on VSS on the closed layout, 100 feed points a net, fast_area_closed, with a second set of M5 straps; recovered not yet signed off (run fast_area_recovered had not ended at this commit) |
+| Clock-pin slew at TT | 60 ps | 35.4 ps, fallback_recovered | 35.3 ps, fallback_compact_recovered | 39.7 ps, fast_area_recovered |
+| Vt mix | SLVT at most 35%, RVT at least 30% | RVT 74.5%, LVT 19.0%, SLVT 6.5% of 127,024 cells (vt_census after fallback_recovered) | RVT 74.2%, LVT 19.7%, SLVT 6.0% of 125,393 cells (vt_census after fallback_compact_recovered) | RVT 70.4%, LVT 21.8%, SLVT 7.9% of 127,574 cells (vt_census after fast_area_recovered) |
+| Leakage at TT | at most the goal set from the closed database | 1.072 mW, goal 1.137 mW (closed 1.159 mW), fallback_recovered | 1.056 mW, goal 1.103 mW (closed 1.120 mW), fallback_compact_recovered | 1.101 mW, goal 1.181 mW (closed 1.204 mW), fast_area_recovered |
+| Static IR drop, nominal M8 phase | 2% per rail | 1.64% on VDD, 1.60% on VSS, 100 feed points a net, fallback_recovered (closed 1.64% and 1.61%) | 1.21% on VDD, 1.21% on VSS, fallback_compact_recovered | 1.43% on VDD, 1.45% on VSS, 100 feed points a net, fast_area_recovered (closed 1.43% and 1.45%), with a second set of M5 straps |
 | Static IR drop, other M8 phases | 2% per rail | first M8 strap at 5 um: 2.18% and 2.13% (over 2%); 8.3 um: 2.34% and 2.28% (over 2%); 10.4 um: 2.36% and 2.28% (over 2%); 39.9 um: 1.73% and 1.74% (runs niltava_me_recovered_ir_N); a placement condition | 2.17% to 2.29% with three straps (compact_ir_37, compact_ir_32, layout of release 1.2); not measured on this layout | first M8 strap at 10.4 um: 2.34% and 2.25% (over 2%) (run niltava_me_fast_recovered_ir_10.4); on the fast layout before the area goal (not measured again): 2.1 um: 1.96% and 1.97%; 8.3 um: 2.32% and 2.23% (over 2%); 10.4 um: 2.33% and 2.25% (over 2%); 39.9 um: 1.73% and 1.73% (runs niltava_me_fast_recovered_ir_N of `runs/fallback.rst`); a placement condition |
-| Power at the workload (TT) | none | 70.8 mW (closed 71.2 mW), fallback_recovered | 70.2 mW, fallback_compact_recovered | 74.9 mW (closed 75.3 mW), niltava_me_fast_recovered_ir_10.4, fast_area_closed |
-| DRC | no marker | 0 judged markers in 98 of 486 windows, fallback_recovered | 0 judged markers in 80 of 400 windows, fallback_compact_recovered | 0 judged markers in 98 of 486 windows on the closed layout, fast_area_closed |
-| Frozen since the closed layout | no change | ports, logic, placement, pins, outline, clock tree and every wire on M1 to M7 unchanged (20 of 20), fallback_recovered | ports, logic, placement, pins, outline, clock tree and every wire on M1 to M7 unchanged (20 of 20), fallback_compact_recovered | not yet signed off (run fast_area_recovered had not ended at this commit) |
+| Power at the workload (TT) | none | 70.8 mW (closed 71.2 mW), fallback_recovered | 70.2 mW, fallback_compact_recovered | 74.9 mW (closed 75.3 mW), fast_area_recovered |
+| DRC | no marker | 0 judged markers in 98 of 486 windows, fallback_recovered | 0 judged markers in 80 of 400 windows, fallback_compact_recovered | 0 judged markers in 98 of 486 windows, fast_area_recovered |
+| Frozen since the closed layout | no change | ports, logic, placement, pins, outline, clock tree and every wire on M1 to M7 unchanged (20 of 20), fallback_recovered | ports, logic, placement, pins, outline, clock tree and every wire on M1 to M7 unchanged (20 of 20), fallback_compact_recovered | ports, logic, placement, pins, outline, clock tree and every wire on M1 to M7 unchanged (20 of 20), fast_area_recovered |
 | Outline and utilisation | released: 1.6:1, 53%, die at most 45,910 um2; compact: 1.6:1, at least 65%, die at most 37,530 um2 | die 269.46 x 170.37 um (45,908 um2), fixed at the RTL freeze, 53.30% at the floorplan, pins as in the committed abstract | die 243.81 x 153.90 um (37,522 um2), fixed, 65.50% at the floorplan, pins as in the committed compact abstract | the released die and pins (lef_compare passes); 53.70% at the floorplan (our utilization check allows the fast level 52.5% to 54.0%) |
 | Size | about 50,000 cells | 111,405 synthesised cells at C = 12 (109,769 before the fallback change) | the same netlist | 113,328 synthesised cells for 833 ps with the area goal (115,997 with the balanced goal) |
 | CU cycles from start | 8192/C + 1500 = 2182 | 1993 (bench workload) | the same RTL | the same RTL |
 | Mean result spacing | 2298 cycles | 1678 (bench workload) | the same RTL | the same RTL |
 | Full scan | 16 chains | 15 clk chains of 1,599 or 1,600 flops and 1 reg_clk chain of 68; shift simulation passes through all 16 | the same chains, stitched on the compact placement; shift simulation passes | the same 16 chains, stitched on the fast placement; shift simulation passes through all 16 |
-| Mutants | 85% and 70% | 28 of 30 and 20 of 20, fallback_recovered | 28 of 30 and 20 of 20, fallback_compact_recovered | 28 of 30 and 20 of 20, fast_area_closed |
+| Mutants | 85% and 70% | 28 of 30 and 20 of 20, fallback_recovered | 28 of 30 and 20 of 20, fallback_compact_recovered | 28 of 30 and 20 of 20, fast_area_recovered |
 | CI time | 20 minutes |  | the same run | the same run |
 | Whole `make signoff` | none | 2 hours 11 minutes for all four databases, release_1_2 | the same run | run release_1_4 at 60335f5 was stopped after its first two sign-offs (`runs/release_1_4.rst`); the last whole run is release_1_3_2 at 83b9854, 3 hours 13 minutes (11,577 s) for all six databases, exit status 0 |
 
@@ -149,17 +149,16 @@ of the refill skid's second entry) cannot be caught by any test, because that en
 `make formal` proves. The compact outline meets the 2% limit at the nominal M8 phase; with three M8 straps across
 it the drop was 2.17% to 2.29% on the layout of release 1.2 (not measured again), so the integration notes make the
 nominal phase a placement condition. The rtl check rests 3,547 of 73,546 compare points on random cycles. The
-present databases are not signed off: their sign-offs ran one by one in this checkout, the fast recovered database
-has none yet, and run release_1_4 (one `make signoff` from a clean checkout of 60335f5) was stopped after two of
-its six sign-offs. The bench runs were not repeated at C = 16 on the present RTL. ECO 1 (SRAM clock gating) has not
-been started; its review findings stand as planned rows 39 to 43 of the review table. `runs/release_1_1.rst`,
-`runs/compact.rst`, `runs/release_1_2.rst`, `runs/fast.rst`, `runs/fallback.rst`, `runs/fast_area.rst` and
-`runs/release_1_4.rst` list what else was noticed. `make signoff` does not check free disk space before it starts;
-it needs about 32 GB in `build/`. The fast grade's port registers meet their latency windows only in part
-(registers behind clock gates keep their place). The fast level's synthesis with the area goal leaves more of its
-cells on SLVT after closure (16.7% against 11.7% before), so its closed database leaks 1.204 mW against 1.128 mW
-before, and its recovered database leaks 1.101 mW by sign-off's power check (run niltava_me_fast_recovered_ir_10.4)
-against 1.057 mW before, under its goal of 1.181 mW.
+present databases are not signed off as a design: each has SIGNOFF PASS from a run of its own in this checkout, and
+run release_1_4 (one `make signoff` from a clean checkout of 60335f5) was stopped after two of its six sign-offs.
+The bench runs were not repeated at C = 16 on the present RTL. ECO 1 (SRAM clock gating) has not been started; its
+review findings stand as planned rows 39 to 43 of the review table. `runs/release_1_1.rst`, `runs/compact.rst`,
+`runs/release_1_2.rst`, `runs/fast.rst`, `runs/fallback.rst`, `runs/fast_area.rst` and `runs/release_1_4.rst` list
+what else was noticed. `make signoff` does not check free disk space before it starts; it needs about 32 GB in
+`build/`. The fast grade's port registers meet their latency windows only in part (registers behind clock gates
+keep their place). The fast level's synthesis with the area goal leaves more of its cells on SLVT after closure
+(16.7% against 11.7% before), so its closed database leaks 1.204 mW against 1.128 mW before, and its recovered
+database leaks 1.101 mW against 1.057 mW before, under its goal of 1.181 mW.
 
 ## Documents
 
